@@ -14,3 +14,6 @@ hawfinch_02,hawfinch,place,0.065,0.000,,,,459023,four top chains of 1108 or 1109
 hawfinch_03,hawfinch,cts,0.001,0.000,0.045,,,,buffer every 200 um; partition clock gates on a tap of the tree; partitions within 0.05 ns of the top's mean
 hawfinch_04,hawfinch,grt,,,,11936,,,global route stopped: overflow at the corner of u_fold3 under band cells south of the spine
 fold_part_09,fold_part,route,0.044,0.000,0.101,,0,437370,two repair rounds; timing and layout groups pass; IR drop 0.046%
+hawfinch_05,hawfinch,route,-1.797,-20.190,-0.126,0,0,527914,sign-off at slow max RC; a weak gate on a 630 um net; clock fanout 32 and a 1000 um leaf; two TopMetal2 shorts; IR 4.7 mV
+hawfinch_06,hawfinch,grt,,,,2,,,global route ended with 2 tracks over on Metal5 beside the FIFO SRAM after 30 rounds; 60 rounds cleared it
+hawfinch_06,hawfinch,route,-1.332,-11.390,0.048,0,0,534530,sign-off at slow max RC; shorts and clock slews gone; power and IR did not run on a name clash

@@ -105,8 +105,11 @@ export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
-# Signals route up to TopMetal1; TopMetal2 carries power only
+# Signals route up to TopMetal1; TopMetal2 carries power only. Global routing gets 60 rounds
+# to clear overflow, since it ended with 2 tracks over on Metal5 after 30 where the register
+# bank's nets pass the FIFO SRAM's east end.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antenna.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -123,7 +123,7 @@ proc buffer_loads {net loads x y name} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -292,7 +292,7 @@ while {$late > 0.06 && $stages < 20} {
   set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_delay_$stages]
   $stage setLocation $x $y
   $stage setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_delay_$stages]
+  set net [odb::dbNet_create $block clock_delay_${stages}_net]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect

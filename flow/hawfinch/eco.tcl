@@ -1,0 +1,108 @@
+# Top repair after routing
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Record the pins of every signal net, to find the wires that the repair invalidates
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+# Time the routed wires at each corner, as signoff does
+proc read_routed_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_$corner.spef
+  }
+}
+read_routed_parasitics
+set setup_wns [worst_slack -max]
+set hold_wns [worst_slack -min]
+puts [format "Repair: before, setup WNS %.3f ns, hold WNS %.3f ns" $setup_wns $hold_wns]
+
+# Find the nets that the routed parasitics put over a slew or capacitance limit
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators -digits 3
+set over {}
+foreach line [split [utl::redirectStringEnd] "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+    foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
+      dict set over [get_full_name $net] $net
+    }
+  }
+}
+puts "Repair: [dict size $over] nets over a slew or capacitance limit"
+
+if {[dict size $over] == 0 && $setup_wns >= 0 && $hold_wns >= 0} {
+  puts "Repair: nothing to repair, 5_route.odb kept"
+  exit
+}
+
+# Repair those nets alone, on their global routes. The band's multiplexer cells drive long nets
+# into the spine, which the global-route estimate put well under their extracted load, so the
+# limits get wide margins here.
+remove_fillers
+global_route -start_incremental
+if {[dict size $over] > 0} {
+  set_dont_touch [get_nets *]
+  unset_dont_touch [dict values $over]
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 60 -cap_margin 60 -match_cell_footprint -verbose
+  unset_dont_touch [get_nets *]
+  read_routed_parasitics
+}
+
+# Repair setup and hold on the routed parasitics, with room for the nets that route again
+repair_timing -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net whose pins changed or moved, and route those nets again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] == [net_pins $net]} {
+    continue
+  }
+  incr rerouted
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Repair: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas on the new wires
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# Fill, connect the new cells to their supplies, and save
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_route.odb
+puts "Repair: wrote 5_route.odb"
