@@ -27,6 +27,7 @@ orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 include flow/fold_part/rules.mk
 -include flow/hawfinch/rules.mk
+include $(sort $(wildcard mk/*.mk))
 
 .PHONY: all
 all: handoff

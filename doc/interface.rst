@@ -108,8 +108,14 @@ On the core side, the window filter reads one event a cycle. An event is in
 the window when ``col - WIN.X`` and ``row - WIN.Y`` both lie in 0 to 7. Its
 window pixel is ``p = 8 * (row - WIN.Y) + (col - WIN.X)``. Events outside the
 window are counted in ``CNT_OUT`` and drain at one a cycle. At most one
-in-window event passes every two ``clk_core`` cycles; the filter holds the
-FIFO read while it waits. An in-window event that passes is then:
+in-window event passes every two ``clk_core`` cycles. An in-window event
+that meets the closed rate gate waits in a park queue of four events, so
+that the FIFO keeps draining the out-of-window events behind it. The filter
+holds the FIFO read only while the queue is full and the next event is in
+the window. In-window events pass in the order in which they were written.
+The oldest parked event is tested against the window again when it passes,
+and one that has left the window (after a window move) is counted in
+``CNT_OUT``. An in-window event that passes is then:
 
 * folded, if a dwell is accumulating (counted in ``CNT_FOLD``);
 * counted by ``trk_count``, in tracking mode (counted in ``CNT_FOLD``);
@@ -281,7 +287,8 @@ the turnover ends. If ``CTRL.RUN`` is cleared during a dwell, that dwell still
 completes with its turnover. A committed configuration is copied to the
 partitions in the first turnover after ``CFG_COMMIT`` is written, after the
 clear pass and before the next dwell opens, so every dwell runs with one
-complete set.
+complete set. The copy takes ``2 * NUM_HYP + 2`` cycles and lengthens that
+turnover by as much.
 
 Memory BIST
 -----------

@@ -72,7 +72,9 @@ module dwell_seq
     BACKGROUND,
     STREAM,
     SETTLE,
-    COPY
+    COPY,
+    INIT_FLUSH,
+    COPY_FLUSH
   } state_t;
 
   state_t              state;
@@ -188,11 +190,15 @@ module dwell_seq
           INIT_COPY: begin
             if (cfg_copy_index == CFG_LAST) begin
               cfg_copy_valid <= 1'b0;
-              cmd_clear <= '1;
-              state <= INIT_CLEAR;
+              state <= INIT_FLUSH;
             end else begin
               cfg_copy_index <= cfg_copy_index + 4'd1;
             end
+          end
+          INIT_FLUSH: begin
+            // The last word is in the copy's register stage
+            cmd_clear <= '1;
+            state <= INIT_CLEAR;
           end
           INIT_CLEAR: begin
             if (steps_idle && (step_issue == '0)) begin
@@ -298,15 +304,19 @@ module dwell_seq
               cfg_copy_index <= '0;
             end else begin
               cfg_copy_valid <= 1'b0;
-              dwell_done_event <= 1'b1;
-              turnover <= 1'b0;
-              dwell_timer <= '0;
-              stat_dwell <= open_dwell;
-              if (open_dwell) begin
-                state <= DWELL;
-              end else begin
-                state <= READY;
-              end
+              state <= COPY_FLUSH;
+            end
+          end
+          COPY_FLUSH: begin
+            // The last word is in the copy's register stage
+            dwell_done_event <= 1'b1;
+            turnover <= 1'b0;
+            dwell_timer <= '0;
+            stat_dwell <= open_dwell;
+            if (open_dwell) begin
+              state <= DWELL;
+            end else begin
+              state <= READY;
             end
           end
           default: begin

@@ -85,6 +85,8 @@ module fold_if
   logic                  cfg_copy_valid;
   logic [3:0]            cfg_copy_index;
   logic [5:0]            cfg_copy_addr;
+  logic                  cfg_stage_valid;
+  logic [5:0]            cfg_stage_addr;
   logic                  cmd_end;
   logic [NUM_PART-1:0]   cmd_stream;
   logic [NUM_PART-1:0]   cmd_clear;
@@ -164,9 +166,33 @@ module fold_if
   // Map the copy index to a configuration address
   assign cfg_copy_addr = (cfg_copy_index == '0) ? CFG_THRESHOLD : 6'(cfg_copy_index) + 6'd1;
 
+  // The copy takes one register stage near the configuration registers
+  // before the partitions' input registers, since the word multiplexer and
+  // the run from the band to each partition's pins did not fit in one cycle
+  // (top run 06: -1.332 ns from cfg_copy_index to part_cfg_data at slow).
+  // The sequencer waits a cycle after the last word for it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_stage_valid <= 1'b0;
+      cfg_stage_addr <= '0;
+    end else begin
+      cfg_stage_valid <= cfg_copy_valid;
+      cfg_stage_addr <= cfg_copy_addr;
+    end
+  end
+
   // Broadcast, one register set per partition
   for (genvar part = 0; part < NUM_PART; part++) begin : g_part
     logic [31:0] cfg_word;
+    logic [31:0] cfg_stage_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_stage_word <= '0;
+      end else begin
+        cfg_stage_word <= cfg_word;
+      end
+    end
 
     always_comb begin
       cfg_word = 32'(threshold);
@@ -198,9 +224,9 @@ module fold_if
         part_ev_valid[part] <= event_fold;
         part_ev_pixel[part] <= event_pixel;
         part_ev_time[part] <= event_time;
-        part_cfg_valid[part] <= cfg_copy_valid;
-        part_cfg_addr[part] <= cfg_copy_addr;
-        part_cfg_data[part] <= cfg_word;
+        part_cfg_valid[part] <= cfg_stage_valid;
+        part_cfg_addr[part] <= cfg_stage_addr;
+        part_cfg_data[part] <= cfg_stage_word;
         part_dw_end[part] <= cmd_end;
         part_dw_stream[part] <= cmd_stream[part];
         part_dw_clear[part] <= cmd_clear[part];

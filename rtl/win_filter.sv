@@ -31,33 +31,86 @@ module win_filter
   output logic [23:0]           count_fold
 );
 
-  logic [5:0] column_offset;
-  logic [5:0] row_offset;
-  logic       in_window;
-  logic       gate_closed;
-  logic       event_pass;
-  logic       event_drain;
-  logic       passed_out;
-  logic       passed_turn;
-  logic       passed_fold;
+  localparam int PARK_DEPTH = 4;
 
-  // Test the window
-  assign column_offset = {1'b0, read_data[26:22]} - {1'b0, win_x};
-  assign row_offset = {1'b0, read_data[31:27]} - {1'b0, win_y};
-  assign in_window = (column_offset[5:3] == 3'd0) && (row_offset[5:3] == 3'd0);
+  logic [31:0] park_data [PARK_DEPTH];
+  logic [2:0]  park_count;
+  logic [2:0]  park_keep;
+  logic        park_valid;
+  logic        park_in;
+  logic        head_in;
+  logic        pass_park;
+  logic        drain_park;
+  logic        park_take;
+  logic        pass_head;
+  logic        drain_head;
+  logic        park_head;
+  logic [31:0] pass_data;
+  logic [5:0]  column_offset;
+  logic [5:0]  row_offset;
+  logic        gate_closed;
+  logic        event_pass;
+  logic        event_drain;
+  logic        passed_out;
+  logic        passed_turn;
+  logic        passed_fold;
 
-  // Pass one in-window event every two cycles at most
-  assign event_pass = read_valid && in_window && !gate_closed && !hold;
-  assign event_drain = read_valid && !in_window && !hold;
-  assign read_pop = event_pass || event_drain;
+  // Test an event word against the window
+  function automatic logic window_hit(input logic [31:0] word, input logic [4:0] x, input logic [4:0] y);
+    logic [5:0] column;
+    logic [5:0] row;
+    column = {1'b0, word[26:22]} - {1'b0, x};
+    row = {1'b0, word[31:27]} - {1'b0, y};
+    return (column[5:3] == 3'd0) && (row[5:3] == 3'd0);
+  endfunction
+
+  assign park_valid = (park_count != '0);
+  assign park_in = window_hit(park_data[0], win_x, win_y);
+  assign head_in = window_hit(read_data, win_x, win_y);
+
+  // Pass one in-window event every two cycles at most. The FIFO is read
+  // every cycle: in-window events that meet a closed gate wait in a park
+  // queue of four, in order, so that runs of out-of-window events behind
+  // them cost no pass. The oldest parked event is tested again when it
+  // passes, against the window of that cycle, as an event waiting in the
+  // FIFO would be; one that has left the window is dropped and counted
+  // out. In-window events pass in the order of the FIFO.
+  assign pass_park = !hold && park_valid && park_in && !gate_closed;
+  assign drain_park = !hold && park_valid && !park_in;
+  assign park_take = pass_park || drain_park;
+  assign pass_head = !hold && read_valid && head_in && !park_valid && !gate_closed;
+  assign drain_head = !hold && read_valid && !head_in && !drain_park;
+  assign park_head = !hold && read_valid && head_in && !pass_head
+                     && ((park_count != 3'(PARK_DEPTH)) || park_take);
+  assign read_pop = pass_head || drain_head || park_head;
+  assign event_pass = pass_park || pass_head;
+  assign event_drain = drain_park || drain_head;
+  assign pass_data = park_valid ? park_data[0] : read_data;
+  assign park_keep = park_count - 3'(park_take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_closed <= 1'b0;
+      park_count <= '0;
+      for (int entry = 0; entry < PARK_DEPTH; entry++) begin
+        park_data[entry] <= '0;
+      end
     end else begin
       gate_closed <= event_pass;
+      park_count <= park_keep + 3'(park_head);
+      for (int entry = 0; entry < PARK_DEPTH; entry++) begin
+        if (park_head && (park_keep == 3'(entry))) begin
+          park_data[entry] <= read_data;
+        end else if (park_take && (entry < PARK_DEPTH - 1)) begin
+          park_data[entry] <= park_data[entry + 1];
+        end
+      end
     end
   end
+
+  // Window offsets of the passed event
+  assign column_offset = {1'b0, pass_data[26:22]} - {1'b0, win_x};
+  assign row_offset = {1'b0, pass_data[31:27]} - {1'b0, win_y};
 
   // Route passed events
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,7 +126,7 @@ module win_filter
       event_fold <= event_pass && fold_enable;
       event_track <= event_pass && !fold_enable && track_enable;
       event_pixel <= {row_offset[2:0], column_offset[2:0]};
-      event_time <= read_data[TIME_BITS-1:0];
+      event_time <= pass_data[TIME_BITS-1:0];
       passed_out <= event_drain;
       passed_turn <= event_pass && !fold_enable && !track_enable;
       passed_fold <= event_pass && (fold_enable || track_enable);
