@@ -61,3 +61,66 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches in the top's scan chain where it passes from the hclk and clk_ro flops to the clk_core flops, transparent while the clock is low, as scan stitching needs"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every register is at most 24 bits wide, so write data bits 31 to 24 are not stored, and the slave inserts no wait state in a burst, so SEQ and NONSEQ transfers are taken alike on htrans[1]"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_acq_good"]
+to = ["u_pwr_ctl.u_good_sync.sync_stage1"]
+reason = "power-good comes from the power board with no clock, through a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["ro_rst_n"]
+to = ["u_ro_rst_sync.sync_stage1", "u_ro_rst_sync.sync_stage2"]
+reason = "the readout reset is asserted at once and released through rst_sync on clk_ro"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.sync_stage1", "u_core_rst_sync.sync_stage2"]
+reason = "the core reset is asserted at once and released through rst_sync on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ev_fifo.write_gray", "u_ev_fifo.read_gray", "u_ev_fifo.drop_gray"]
+reason = "the FIFO's write and read pointers and the drop count cross as Gray codes through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ev_fifo.write_request", "u_ev_fifo.write_ack", "u_ev_fifo.read_request", "u_ev_fifo.read_ack", "u_ev_fifo.bist_stop", "u_ev_fifo.stop_ack", "u_ev_fifo.u_clock_on_sync.q", "u_mbist_ctl.porta_clock_on"]
+reason = "levels of the FIFO's reset handshakes, its BIST stop handshake and the port A clock enable, each held until its acknowledge returns through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_bridge.request", "u_ahb_regs.u_bridge.core_ack", "u_ahb_regs.u_bridge.core_down"]
+reason = "the AHB bridge's request and acknowledge levels and the core's reset state, through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_bridge.bus_write", "u_ahb_regs.u_bridge.bus_addr", "u_ahb_regs.u_bridge.bus_wdata"]
+to = ["u_ahb_regs.u_bridge.reg_write", "u_ahb_regs.u_bridge.reg_addr", "u_ahb_regs.u_bridge.reg_wdata"]
+reason = "the transfer is held on hclk while its request crosses, and taken on clk_core when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_bridge.core_rdata"]
+to = ["u_ahb_regs.u_bridge.hrdata"]
+reason = "read data is held on clk_core while the acknowledge crosses, and taken on hclk when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "static"
+from = ["u_fold*.res_hyp[1]"]
+to = ["u_fold_if.report_hyp"]
+reason = "with NUM_HYP = 2 each partition ties res_hyp[1] to 0, so its view has no timing arc and the pin never changes"

@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set ::macro_pin_buffers 0
 
 # Record the pins of every signal net, to find the wires that the repair invalidates
 proc net_pins {net} {
@@ -65,6 +66,43 @@ if {[dict size $over] > 0} {
   repair_design -slew_margin 60 -cap_margin 60 -match_cell_footprint -verbose
   unset_dont_touch [get_nets *]
   read_routed_parasitics
+}
+
+# Drive each macro input still over its slew limit from a buffer beside the pin. Such pins
+# (the FIFO SRAM's A_DIN in run 06) hang on hold delay cells, which repair_design keeps on their
+# footprint.
+utl::redirectStringBegin
+report_check_types -max_slew -violators -digits 3
+set macro_pins {}
+foreach line [split [utl::redirectStringEnd] "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin ne "" && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      dict set macro_pins $pin_name 1
+    }
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach pin_name [dict keys $macro_pins] {
+  set iterm [$block findITerm $pin_name]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set outline [[$iterm getInst] getBBox]
+  if {[$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax]} {
+    set y [expr {[$outline yMin] - 2 * $row_height}]
+  } else {
+    set y [expr {[$outline yMax] + $row_height}]
+  }
+  set name "macro_pin_buffer_[incr ::macro_pin_buffers]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  $buffer setLocation [$box xMin] $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  puts "Repair: buffered macro pin $pin_name"
 }
 
 # Repair setup and hold on the routed parasitics, with room for the nets that route again
