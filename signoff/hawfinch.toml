@@ -62,6 +62,13 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# Scan of the top's own flops is added by the flow; the partitions' chains pass the top in the RTL
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+stage = "layout"
+reason = "the flow swaps the top's flops for scan flops at the floorplan, moves every test enable to scan_en and stitches four chains with a lockup latch after global placement; the RTL ties scan_out[3:0] low"
+
 # Structure
 [[allow]]
 what = "latch"
