@@ -59,6 +59,7 @@ check-floorplan-fails:
 .PHONY: ci
 ci:
 	python3 tests/run_model_selftest.py
+	$(MAKE) --no-print-directory scan-selftest
 	$(MAKE) --no-print-directory function-hawfinch
 	$(MAKE) --no-print-directory function-fold_part
 	$(MAKE) --no-print-directory ci-fold_part
@@ -66,7 +67,7 @@ ci:
 	$(MAKE) --no-print-directory fold_part-views FOLD_PART_ABSTRACT_ODB=3_place.odb
 	$(MAKE) --no-print-directory early-fold_part
 	$(MAKE) --no-print-directory early-hawfinch
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 # Every level from a clean checkout to GDS, then the full sign-off of each
 .PHONY: signoff
@@ -82,7 +83,7 @@ HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 handoff:
-	$(MAKE) --no-print-directory fold_part-gds fold_part-views hawfinch-gds
+	$(MAKE) --no-print-directory fold_part-gds fold_part-views hawfinch-gds hawfinch-views
 	mkdir -p $(HANDOFF)
 	cp $(FOLD_PART_RESULTS)/6_final.gds $(HANDOFF)/fold_part.gds
 	cp $(FOLD_PART_RESULTS)/6_final.v $(HANDOFF)/fold_part.v
@@ -93,4 +94,5 @@ handoff:
 	cp $(HAWFINCH_RESULTS)/6_final.v $(HANDOFF)/hawfinch.v
 	cp $(HAWFINCH_RESULTS)/6_final.spef $(HANDOFF)/hawfinch.spef
 	cp $(HAWFINCH_RESULTS)/6_final.sdc $(HANDOFF)/hawfinch.sdc
+	cp $(HAWFINCH_OWN_VIEWS)/hawfinch.lef $(HAWFINCH_OWN_VIEWS)/hawfinch_*.lib $(HANDOFF)/
 	cp upf/*.upf $(HANDOFF)/
