@@ -107,9 +107,13 @@ export HOLD_SLACK_MARGIN = 0.05
 # Routing
 # Signals route up to TopMetal1; TopMetal2 carries power only. Global routing gets 60 rounds
 # to clear overflow, since it ended with 2 tracks over on Metal5 after 30 where the register
-# bank's nets pass the FIFO SRAM's east end.
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antenna.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# bank's nets pass the FIFO SRAM's east end. With 60 it still ended with one track over in a
+# column of gcells there, so global routing reserves less of Metal3 (global_route.tcl). A trial
+# on views from the partition's placement then cleared the overflow after 51 rounds, so the
+# limit is 100. The flow's reroute after power recovery stops on any overflow, so
+# -allow_congestion can't help.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

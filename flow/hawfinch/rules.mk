@@ -1,7 +1,7 @@
 # Top-level rules
 
 HAWFINCH_WORK ?= $(BUILD)/hawfinch
-HAWFINCH_CORES := 4
+HAWFINCH_CORES := 8
 HAWFINCH_VIEWS ?= $(BUILD)/fold_part/views
 HAWFINCH_FLOW = $(call orfs_make,hawfinch,$(HAWFINCH_WORK)) NUM_CORES=$(HAWFINCH_CORES) \
   FOLD_PART_VIEWS=$(abspath $(HAWFINCH_VIEWS))
@@ -88,7 +88,7 @@ $(HAWFINCH_RESULTS)/4_cts.odb: $(HAWFINCH_RESULTS)/3_place.odb $(call HAWFINCH_C
 
 # Global route, with diodes at the partition boundary and antenna repair
 $(HAWFINCH_RESULTS)/5_1_grt.odb: $(HAWFINCH_RESULTS)/4_cts.odb $(call HAWFINCH_CONFIG,Routing) \
-    flow/hawfinch/antenna.tcl
+    flow/hawfinch/global_route.tcl flow/hawfinch/antenna.tcl
 	$(HAWFINCH_FLOW) do-5_1_grt
 
 # Detailed route
@@ -192,3 +192,13 @@ hawfinch-check: $(HAWFINCH_RESULTS)/3_3_place_gp.odb
 	  FLOORPLAN_ODB=$(abspath $(HAWFINCH_RESULTS)/3_3_place_gp.odb) \
 	  FLOORPLAN_FIRST_ODB=$(abspath $(HAWFINCH_RESULTS)/2_floorplan.odb) \
 	  FLOORPLAN_TARGETS=$(CURDIR)/flow/hawfinch/floorplan_targets.toml
+
+# The top's own views for chip integration: one corner per session, from the final database
+HAWFINCH_OWN_VIEWS = $(HAWFINCH_WORK)/views
+
+.PHONY: hawfinch-views
+hawfinch-views: $(HAWFINCH_RESULTS)/6_final.odb constraints/hawfinch_acq.sdc flow/lib/session.tcl flow/lib/abstract.tcl
+	mkdir -p $(HAWFINCH_OWN_VIEWS)
+	$(foreach corner,slow typ fast,$(HAWFINCH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) SESSION_ODB=6_final.odb \
+	  SESSION_MODE=acq SESSION_CORNER=$(corner) VIEWS_DIR=$(abspath $(HAWFINCH_OWN_VIEWS)) &&) true
