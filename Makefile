@@ -69,14 +69,22 @@ ci:
 	$(MAKE) --no-print-directory early-hawfinch
 	@echo "ci: 9 passed, 0 failed"
 
-# Every level from a clean checkout to GDS, then the full sign-off of each
+# Every level from a clean checkout to GDS, then the full sign-off of each and the project's own
+# checks on the final netlists. Every check runs, and the target fails if any of them failed.
+OWN_CHECKS := fold_part-route-clock hawfinch-route-clock scan-trace scan-check scan-check-fails \
+  four-state four-state-fails bist-netlist bist-netlist-fails flat-timing flat-timing-fails
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory fold_part-gds
 	$(MAKE) --no-print-directory fold_part-views
-	$(MAKE) --no-print-directory hawfinch-gds
-	signoff run signoff/fold_part.toml --out $(BUILD)/signoff/fold_part
-	signoff run signoff/hawfinch.toml --out $(BUILD)/signoff/hawfinch
+	$(MAKE) --no-print-directory hawfinch-gds hawfinch-views
+	failed=""; \
+	signoff run signoff/fold_part.toml --out $(BUILD)/signoff/fold_part || failed="$$failed fold_part"; \
+	signoff run signoff/hawfinch.toml --out $(BUILD)/signoff/hawfinch || failed="$$failed hawfinch"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: no run or check failed; each sign-off verdict is in its log"
 
 # Hand-off views of both levels, gathered in one folder
 HANDOFF := $(BUILD)/handoff

@@ -293,8 +293,9 @@ turnover by as much.
 Memory BIST
 -----------
 
-A write of 1 to ``BIST.START`` requests a March test (March C-, 10N) on all
-thirteen SRAMs through their BIST ports at ``clk_core``. The request is taken
+A write of 1 to ``BIST.START`` requests a March test (March C-, 10N) through
+the BIST ports at ``clk_core`` on every SRAM, which means the ``NUM_HYP`` banks
+of each partition and the FIFO SRAM (nine at ``NUM_HYP = 2``). The request is taken
 only with ``stat_acq_on`` high and no dwell or turnover running, which needs
 ``CTRL.RUN`` clear. Otherwise ``BIST.REFUSED`` is set and nothing runs. While
 BIST runs:

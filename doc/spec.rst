@@ -480,3 +480,20 @@ generates the test cases in ``tests/cases``. The self-checking testbench
 under the sign-off tool: a sustained full-rate workload, model-compared
 dwells, tracking, a power cycle, each reset alone in mid-traffic, AHB
 access, BIST and the edge cases.
+
+The gate-level netlists after routing are checked by the project's own
+simulations in Icarus: a scan shift through all 20 chains with a 0011 flush
+and a capture with the partitions off (``make scan-check``), a power cycle
+of the partitions with their state unknown while off, including a loss of
+power-good in mid-turnover (``make four-state``), and memory BIST on every
+SRAM (``make bist-netlist``). Flat timing across both levels
+(``make flat-timing``) reads both final netlists with their extracted
+parasitics in OpenSTA.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8047d92``, which added the window filter's
+park queue and the register stage of the configuration copy. After it, an
+RTL change needs a reason from a report, a review finding or a failing
+test, and its commit message must name it.
