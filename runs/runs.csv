@@ -17,3 +17,5 @@ fold_part_09,fold_part,route,0.044,0.000,0.101,,0,437370,two repair rounds; timi
 hawfinch_05,hawfinch,route,-1.797,-20.190,-0.126,0,0,527914,sign-off at slow max RC; a weak gate on a 630 um net; clock fanout 32 and a 1000 um leaf; two TopMetal2 shorts; IR 4.7 mV
 hawfinch_06,hawfinch,grt,,,,2,,,global route ended with 2 tracks over on Metal5 beside the FIFO SRAM after 30 rounds; 60 rounds cleared it
 hawfinch_06,hawfinch,route,-1.332,-11.390,0.048,0,0,534530,sign-off at slow max RC; shorts and clock slews gone; power and IR did not run on a name clash
+hawfinch_07,hawfinch,grt,,,,5,,,global route ended 5 tracks over on Metal3 and Metal5 under the FIFO SRAM's east end after 60 rounds; Metal3 adjustment 0.35 cleared a trial after 51
+fold_part_11,fold_part,route,0.044,0.000,0.101,,0,437370,rebuilt from a clean checkout on a new machine; same repair figures as run 09; full sign-off PASS, power 20.7 mW

@@ -1,6 +1,6 @@
 name,figure,value
 fold_part,bench_dwell_gap_cycles,661
-fold_part,bench_fold_events_per_kcycle,478
+fold_part,bench_fold_events_per_kcycle,500
 fold_part,bench_track_latency_cycles,39
 fold_part,cell_area_um2,437370
 fold_part,core_area_um2,1.0626e+06
@@ -9,7 +9,7 @@ fold_part,excepted_endpoints,0
 fold_part,exceptions,4
 fold_part,hold_slack_ns,0.101165
 fold_part,period_ns,7.142
-fold_part,power_mw,19.8747
+fold_part,power_mw,20.7333
 fold_part,setup_slack_ns,0.043779
 fold_part,synth_cells,27832
 fold_part,timed_endpoints,23989
