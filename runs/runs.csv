@@ -19,3 +19,4 @@ hawfinch_06,hawfinch,grt,,,,2,,,global route ended with 2 tracks over on Metal5 
 hawfinch_06,hawfinch,route,-1.332,-11.390,0.048,0,0,534530,sign-off at slow max RC; shorts and clock slews gone; power and IR did not run on a name clash
 hawfinch_07,hawfinch,grt,,,,5,,,global route ended 5 tracks over on Metal3 and Metal5 under the FIFO SRAM's east end after 60 rounds; Metal3 adjustment 0.35 cleared a trial after 51
 fold_part_11,fold_part,route,0.044,0.000,0.101,,0,437370,rebuilt from a clean checkout on a new machine; same repair figures as run 09; full sign-off PASS, power 20.7 mW
+hawfinch_08,hawfinch,route,0.028,0.000,0.081,0,0,557903,full sign-off: slack, electrical, IR, LVS pass; port skew 0.598 ns at one scan-out register; DRC fails in the top's TopMetal2 grid and beside the FIFO SRAM

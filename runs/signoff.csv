@@ -14,3 +14,19 @@ fold_part,setup_slack_ns,0.043779
 fold_part,synth_cells,27832
 fold_part,timed_endpoints,23989
 fold_part,wire_length_um,1.28108e+06
+hawfinch,bench_dwell_gap_cycles,661
+hawfinch,bench_fold_events_per_kcycle,500
+hawfinch,bench_track_latency_cycles,39
+hawfinch,cell_area_um2,557903
+hawfinch,core_area_um2,6.09035e+06
+hawfinch,die_area_um2,6.09035e+06
+hawfinch,excepted_endpoints,11918
+hawfinch,exceptions,72
+hawfinch,hold_slack_ns,0.081386
+hawfinch,max_delays_ns,77.142
+hawfinch,period_ns,7.142
+hawfinch,power_mw,112.852
+hawfinch,setup_slack_ns,0.027777
+hawfinch,synth_cells,22323
+hawfinch,timed_endpoints,57635
+hawfinch,wire_length_um,2.01391e+06
