@@ -24,3 +24,14 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at RTL freeze: 53% utilization at the first floorplan, 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 1080300
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.19
+max = 1.21

@@ -72,3 +72,14 @@ max = 1199
 [[goal]]
 figure = "bench_track_latency_cycles"
 max = 128
+
+# outline at RTL freeze: two partitions and the spine high, 1.2 times as wide
+[[goal]]
+figure = "die_area_um2"
+max = 6090400
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.19
+max = 1.21
