@@ -11,10 +11,16 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Snap a coordinate to the 5 nm manufacturing grid
+proc grid {microns} {
+  set step [dbu 0.005]
+  return [expr {$step * round($microns / [microns $step])}]
+}
+
 proc strap {net layer x0 y0 x1 y1} {
   set wire [odb::dbSWire_create [[ord::get_db_block] findNet $net] ROUTED]
   odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $layer] \
-    [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] STRIPE
+    [grid $x0] [grid $y0] [grid $x1] [grid $y1] STRIPE
 }
 
 proc overlaps {x0 x1 segments clearance} {
@@ -243,9 +249,18 @@ foreach {net left top} [list VDD_ACQ $band_acq_x0 $edge_stop VSS $band_vss_x0 $d
 # keep-out. The strip stops below the band's VSS trunk, and the VDD_ACQ trunk
 # reaches down into it.
 set strip_x1 [expr {$die_w - $keepout - 2}]
-if {$strip_x1 - $band_acq_x0 >= 2} {
-  strap VDD_ACQ TopMetal2 $band_acq_x0 0 $strip_x1 [expr {$band_bottom - $gap}]
-  strap VDD_ACQ TopMetal2 $band_acq_x0 0 [expr {$band_acq_x0 + $trunk}] $band_bottom
+strap VDD_ACQ TopMetal2 $band_acq_x0 0 [expr {$band_acq_x0 + $trunk}] $band_bottom
+
+# Fill the rest of the strip with straps of at most 30 um, since wider TopMetal2 needs slits
+set strip_x0 [expr {$band_acq_x0 + $trunk + $gap}]
+set strip_count [expr {int(ceil(($strip_x1 - $strip_x0 + $gap) / ($trunk + $gap)))}]
+if {$strip_count > 0} {
+  set strip_width [expr {($strip_x1 - $strip_x0 - ($strip_count - 1) * $gap) / $strip_count}]
+  for {set index 0} {$index < $strip_count} {incr index} {
+    set left [expr {$strip_x0 + $index * ($strip_width + $gap)}]
+    strap VDD_ACQ TopMetal2 $left 0 [expr {$left + $strip_width}] [expr {$band_bottom - $gap}]
+  }
+  puts "PDN: [format %d $strip_count] VDD_ACQ straps of [format %.2f $strip_width] um beside the keep-out"
 }
 
 # Run VDD and VSS east to west along the spine on TopMetal2, VDD on top
@@ -321,12 +336,35 @@ proc top_via {rows columns} {
   return $via
 }
 
-proc cuts_across {length} {
-  return [expr {max(0, int(($length - 1.9) / 1.96) + 1)}]
+# Cut positions along one side of an overlap, as the first cut's lower edge and the count.
+# Each cut keeps 0.5 um of both metals round it, and the array is centred on the 5 nm grid.
+proc cut_span {low high} {
+  set step [dbu 0.005]
+  set pitch [dbu 1.96]
+  set cut [dbu 0.9]
+  set low [expr {$low + [dbu 0.5]}]
+  set high [expr {$high - [dbu 0.5]}]
+  for {set count [expr {($high - $low + $pitch - $cut) / $pitch}]} {$count > 0} {incr count -1} {
+    set extent [expr {$count * $pitch - ($pitch - $cut)}]
+    set start [expr {$low + ($high - $low - $extent) / 2}]
+    set start [expr {$step * (($start + $step - 1) / $step)}]
+    if {$start + $extent > $high} {
+      set start [expr {$step * (($low + $step - 1) / $step)}]
+    }
+    if {$start + $extent <= $high} {
+      return [list $start $count]
+    }
+  }
+  return {0 0}
 }
 
+# Via TopMetal1 to TopMetal2 over every overlap of one net. Where two overlaps meet, as where
+# a crossing strap lies over two straps of the other layer, the larger keeps its cuts and the
+# smaller loses those closer than the cut spacing, so that arrays never lie over each other.
 proc connect_top_layers {net_name part_straps} {
-  set net [[ord::get_db_block] findNet $net_name]
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set pitch [dbu 1.96]
   set lower {}
   set upper {}
   foreach wire [$net getSWires] {
@@ -334,7 +372,7 @@ proc connect_top_layers {net_name part_straps} {
       if {[$box isVia]} {
         continue
       }
-      set rect [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       switch [[$box getTechLayer] getName] {
         TopMetal1 { lappend lower $rect }
         TopMetal2 { lappend upper $rect }
@@ -344,11 +382,12 @@ proc connect_top_layers {net_name part_straps} {
   foreach entry $part_straps {
     lassign $entry name inst x0 x1 y0 y1
     if {$name eq $net_name} {
-      lappend lower [list $x0 $y0 $x1 $y1]
+      lappend lower [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
     }
   }
-  set wire [odb::dbSWire_create $net ROUTED]
-  set arrays 0
+
+  # Find the overlaps, largest first
+  set overlaps {}
   foreach top $upper {
     lassign $top tx0 ty0 tx1 ty1
     foreach bottom $lower {
@@ -357,34 +396,111 @@ proc connect_top_layers {net_name part_straps} {
       set x1 [expr {min($tx1, $bx1)}]
       set y0 [expr {max($ty0, $by0)}]
       set y1 [expr {min($ty1, $by1)}]
-      if {[cuts_across [expr {$x1 - $x0}]] == 0 || [cuts_across [expr {$y1 - $y0}]] == 0} {
-        continue
-      }
-
-      # Split long overlaps into arrays of at most 40 um
-      set vertical [expr {$y1 - $y0 > $x1 - $x0}]
-      set length [expr {$vertical ? $y1 - $y0 : $x1 - $x0}]
-      set pieces [expr {int(ceil($length / 40.0))}]
-      set step [expr {$length / $pieces}]
-      for {set piece 0} {$piece < $pieces} {incr piece} {
-        if {$vertical} {
-          set px0 $x0
-          set px1 $x1
-          set py0 [expr {$y0 + $piece * $step}]
-          set py1 [expr {$py0 + $step}]
-        } else {
-          set px0 [expr {$x0 + $piece * $step}]
-          set px1 [expr {$px0 + $step}]
-          set py0 $y0
-          set py1 $y1
-        }
-        set via [top_via [cuts_across [expr {$py1 - $py0}]] [cuts_across [expr {$px1 - $px0}]]]
-        odb::dbSBox_create $wire $via [dbu [expr {($px0 + $px1) / 2.0}]] [dbu [expr {($py0 + $py1) / 2.0}]] STRIPE
-        incr arrays
+      if {$x1 > $x0 && $y1 > $y0} {
+        lappend overlaps [list [expr {double($x1 - $x0) * ($y1 - $y0)}] $x0 $y0 $x1 $y1]
       }
     }
   }
-  puts "PDN: $arrays TopVia2 arrays on $net_name"
+  set overlaps [lsort -real -decreasing -index 0 $overlaps]
+
+  # Lay each overlap's cuts, dropping those too close to a cut already laid
+  set bucket_size [dbu 4]
+  set laid [dict create]
+  set wire [odb::dbSWire_create $net ROUTED]
+  set arrays 0
+  set cuts 0
+  set dropped 0
+  foreach overlap $overlaps {
+    lassign $overlap area x0 y0 x1 y1
+    lassign [cut_span $x0 $x1] cut_x0 columns
+    lassign [cut_span $y0 $y1] cut_y0 rows
+    set kept {}
+    for {set row 0} {$row < $rows} {incr row} {
+      set y [expr {$cut_y0 + $row * $pitch}]
+      set run {}
+      for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {$cut_x0 + $column * $pitch}]
+        set clear 1
+        set bx [expr {$x / $bucket_size}]
+        set by [expr {$y / $bucket_size}]
+        foreach dx {-1 0 1} {
+          foreach dy {-1 0 1} {
+            if {![dict exists $laid [expr {$bx + $dx}],[expr {$by + $dy}]]} {
+              continue
+            }
+            foreach other [dict get $laid [expr {$bx + $dx}],[expr {$by + $dy}]] {
+              if {abs([lindex $other 0] - $x) < $pitch && abs([lindex $other 1] - $y) < $pitch} {
+                set clear 0
+              }
+            }
+          }
+        }
+        if {$clear} {
+          lappend run $column
+        } else {
+          incr dropped
+        }
+      }
+      lappend kept $run
+    }
+
+    # Record the kept cuts, then lay them as arrays of up to 20 by 20 cuts, split at gaps
+    set row 0
+    foreach run $kept {
+      set y [expr {$cut_y0 + $row * $pitch}]
+      foreach column $run {
+        set x [expr {$cut_x0 + $column * $pitch}]
+        dict lappend laid [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] [list $x $y]
+      }
+      incr row
+    }
+    set spans {}
+    for {set row 0} {$row < $rows} {incr row} {
+      set run [lindex $kept $row]
+      set pieces {}
+      foreach column $run {
+        if {[llength $pieces] && $column == [lindex $pieces end 1] + 1 &&
+            [lindex $pieces end 1] - [lindex $pieces end 0] < 19} {
+          lset pieces end 1 $column
+        } else {
+          lappend pieces [list $column $column]
+        }
+      }
+      lappend spans $pieces
+    }
+    set open [dict create]
+    set blocks {}
+    for {set row 0} {$row <= $rows} {incr row} {
+      set next [dict create]
+      set pieces {}
+      if {$row < $rows} {
+        set pieces [lindex $spans $row]
+      }
+      foreach piece $pieces {
+        if {[dict exists $open $piece] && $row - [dict get $open $piece] < 20} {
+          dict set next $piece [dict get $open $piece]
+          dict unset open $piece
+        } else {
+          dict set next $piece $row
+        }
+      }
+      dict for {piece first} $open {
+        lappend blocks [list {*}$piece $first [expr {$row - 1}]]
+      }
+      set open $next
+    }
+    foreach block_cuts $blocks {
+      lassign $block_cuts c0 c1 r0 r1
+      set columns_of [expr {$c1 - $c0 + 1}]
+      set rows_of [expr {$r1 - $r0 + 1}]
+      set x [expr {$cut_x0 + $c0 * $pitch + ($columns_of * $pitch - [dbu 1.06]) / 2}]
+      set y [expr {$cut_y0 + $r0 * $pitch + ($rows_of * $pitch - [dbu 1.06]) / 2}]
+      odb::dbSBox_create $wire [top_via $rows_of $columns_of] $x $y STRIPE
+      incr arrays
+      incr cuts [expr {$columns_of * $rows_of}]
+    }
+  }
+  puts "PDN: [llength $overlaps] overlaps on $net_name, $arrays TopVia2 arrays of $cuts cuts, $dropped cuts left out beside others"
 }
 
 foreach net {VDD VSS VDD_ACQ} {
@@ -401,7 +517,7 @@ proc add_taps {net_name kind centres y0 y1 width} {
   foreach centre $centres {
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin [[ord::get_db_tech] findLayer TopMetal2] \
-      [dbu [expr {$centre - $width / 2.0}]] [dbu $y0] [dbu [expr {$centre + $width / 2.0}]] [dbu $y1]
+      [grid [expr {$centre - $width / 2.0}]] [grid $y0] [grid [expr {$centre + $width / 2.0}]] [grid $y1]
     $pin setPlacementStatus FIRM
   }
   puts "PDN: $net_name taps at [join [lmap centre $centres {format %.1f $centre}] {, }] um"
