@@ -85,6 +85,13 @@ set_false_path -hold -from [get_clocks clk_ro] -to [get_clocks clk_core]
 # The same holds from clk_core to clk_ro, within one clk_ro period.
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_core] -to [get_clocks clk_ro]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ro]
+# The FIFO's read pointer crosses in Gray code and can step on every clk_core edge. Its bits
+# must reach the clk_ro synchronizer within one clk_core period, or a sample can mix two steps.
+set read_pointer_sync [get_cells -hierarchical -filter "full_name =~ *u_read_pointer_sync*sync_stage1*"]
+if {[llength $read_pointer_sync] != 9} {
+  error "read pointer synchronizer: [llength $read_pointer_sync] first-stage flops, expected 9"
+}
+set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk_core] -to $read_pointer_sync
 # The AHB bridge crosses from hclk to clk_core by a request handshake with held data: one clk_core period.
 set_max_delay -ignore_clock_latency 7.142 -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
