@@ -72,7 +72,8 @@ ci:
 # Every level from a clean checkout to GDS, then the full sign-off of each and the project's own
 # checks on the final netlists. Every check runs, and the target fails if any of them failed.
 OWN_CHECKS := fold_part-route-clock hawfinch-route-clock scan-trace scan-check scan-check-fails \
-  four-state four-state-fails bist-netlist bist-netlist-fails flat-timing flat-timing-fails
+  four-state four-state-fails bist-netlist bist-netlist-fails flat-timing flat-timing-fails \
+  antenna antenna-fails
 
 .PHONY: signoff
 signoff:
