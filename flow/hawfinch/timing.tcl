@@ -56,6 +56,20 @@ foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x32_
       [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
 }
+# Report the Gray-coded pointers against their bounds
+if {$side eq "max"} {
+  foreach {label pattern} {"read pointer" *u_read_pointer_sync*sync_stage1* "write pointer" *u_write_pointer_sync*sync_stage1*} {
+    set flops [get_cells -hierarchical -filter "full_name =~ $pattern"]
+    set path [lindex [find_timing_paths -path_delay max -to [get_pins -of_objects $flops -filter "lib_pin_name == D"]] 0]
+    if {$path eq ""} {
+      note $summary [format "%-6s %-5s %s: no path" $mode $corner $label]
+    } else {
+      note $summary [format "%-6s %-5s %-5s %s slack %7.3f ns  %s -> %s" $mode $corner $check \
+        $label [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
 close $summary
 
 # Keep the worst paths for reading
