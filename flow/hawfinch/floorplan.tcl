@@ -87,7 +87,13 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # leave no room for rail vias. A cell in the band south of the spine reaches
 # the spine only round the corner of u_fold3, and global routing overflowed
 # there, so that part of the band keeps its supply trunks alone.
-cut_rows -halo_width_x 2 -halo_width_y 2
+# The halo keeps cell NWell 1.8 um from the SRAM's, which reaches its east and west edges and
+# 0.225 um below it. Cell NWell reaches 0.24 um past a cell's side and 0.39 um past its top.
+set site_um [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set halo_x [expr {ceil((1.8 + 0.24) / $site_um) * $site_um}]
+set halo_y [expr {1.8 + 0.39 + 0.225}]
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+puts "Floorplan: macro halo $halo_x um east and west, $halo_y um north and south"
 foreach row [$block getRows] {
   set box [$row getBBox]
   set in_channel [expr {[$box xMin] >= [dbu $part_w] && [$box xMax] <= [dbu $column_x1]}]
@@ -140,6 +146,42 @@ foreach cell [concat $write_registers $write_cells] {
     incr band_cells
   }
 }
+
+# Add the configuration staging registers, their word multiplexers and the copy index that
+# selects the word, so that the long run to the partitions starts at a register beside the
+# configuration registers
+set stage_registers {}
+set index_registers {}
+foreach cell [all_registers -clock [get_clocks clk_core] -cells] {
+  if {[string match *cfg_stage_word* [get_full_name $cell]]} {
+    lappend stage_registers $cell
+  } elseif {[string match *cfg_copy_index* [get_full_name $cell]]} {
+    lappend index_registers $cell
+  }
+}
+if {[llength $stage_registers] == 0 || [llength $index_registers] == 0} {
+  error "No configuration staging or copy index registers found"
+}
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set stage_cells [get_fanin -to [get_pins -of_objects $stage_registers -filter "lib_pin_name == D"] -flat -only_cells]
+set stage_count 0
+foreach cell [concat $stage_registers $index_registers $stage_cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [$inst isBlock]} {
+    continue
+  }
+  if {$cell ni $stage_registers && $cell ni $index_registers && [dict exists $registers [get_full_name $cell]]} {
+    continue
+  }
+  $band addInst $inst
+  incr band_cells
+  incr stage_count
+}
+puts "Floorplan: [llength $stage_registers] staging registers, [llength $index_registers] copy index registers\
+  and [expr {$stage_count - [llength $stage_registers] - [llength $index_registers]}] multiplexer cells join the band"
 puts "Floorplan: $band_cells cells fenced into the east band"
 
 # Place pins on their edges

@@ -1,8 +1,6 @@
 # Global route setup
 
-# Reserve less of Metal3 than at the floorplan. Every net between the spine and the band passes
-# under the FIFO SRAM's east end, where Metal1 to Metal4 are blocked above 1,162 um, and global
-# routing ended there with one track over in six gcells of Metal3 and Metal5 at 0.5.
-set_global_routing_layer_adjustment Metal3 0.35
-
+# The layer adjustments are those of the floorplan (setup.tcl). Run 08 needed Metal3 at 0.35
+# because the configuration staging registers sat beside the partitions and every
+# configuration bit crossed from the band under the FIFO SRAM; they now stand in the band.
 source $::env(BLOCK_DIR)/antenna.tcl

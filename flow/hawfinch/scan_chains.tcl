@@ -86,6 +86,50 @@ proc guard_ends {order} {
   return $order
 }
 
+# Tell whether a flop's clock passes a clock gate, walking back through buffers and inverters
+proc is_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 20 && $net ne "NULL"} {incr level} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] == 0}]
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 1
+    }
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return 1
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+# End a chain on an ungated clk_core flop, so that the scan-out port register arrives with
+# the clock's mean and not behind a clock gate. Take the one nearest the chain's end.
+proc ungated_end {order domain_of} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index 0]
+    if {[dict get $domain_of [$inst getName]] eq "clk_core" && ![is_gated $inst] && ![is_sync_first $inst]} {
+      return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
+  }
+  error "Scan: no ungated clk_core flop to end the chain on"
+}
+
 # Share the flops out in equal chains. Chains 0 to 2 take the western clk_core flops. Chain 3
 # takes hclk, then clk_ro, then the eastern clk_core flops behind a lockup latch.
 set length [expr {($total + $chain_count - 1) / $chain_count}]
@@ -96,11 +140,11 @@ set chains {}
 for {set chain 0} {$chain < 3} {incr chain} {
   set first [expr {$chain * [llength $west_flops] / 3}]
   set last [expr {($chain + 1) * [llength $west_flops] / 3 - 1}]
-  lappend chains [guard_ends [loop_order [lrange $west_flops $first $last]]]
+  lappend chains [ungated_end [guard_ends [loop_order [lrange $west_flops $first $last]]] $domain_of]
 }
 set foreign [concat [serpentine [dict get $members hclk] 0] [serpentine [dict get $members clk_ro] 1]]
 set east [loop_order [lrange $core_flops end-[expr {$east_count - 1}] end]]
-lappend chains [guard_ends [concat $foreign $east]]
+lappend chains [ungated_end [guard_ends [concat $foreign $east]] $domain_of]
 
 # Add a cell beside a placed one
 proc add_cell {master name x y} {
