@@ -89,6 +89,7 @@ export SLEW_MARGIN = 40
 export CAP_MARGIN = 30
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/band.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/supplies.tcl
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place.tcl

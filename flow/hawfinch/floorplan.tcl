@@ -147,41 +147,34 @@ foreach cell [concat $write_registers $write_cells] {
   }
 }
 
-# Add the configuration staging registers, their word multiplexers and the copy index that
-# selects the word, so that the long run to the partitions starts at a register beside the
-# configuration registers
+# Add the word multiplexers of the configuration copy. The staging registers that they feed and
+# the copy index that selects the word join the band before global placement (band.tcl).
 set stage_registers {}
-set index_registers {}
 foreach cell [all_registers -clock [get_clocks clk_core] -cells] {
   if {[string match *cfg_stage_word* [get_full_name $cell]]} {
     lappend stage_registers $cell
-  } elseif {[string match *cfg_copy_index* [get_full_name $cell]]} {
-    lappend index_registers $cell
   }
 }
-if {[llength $stage_registers] == 0 || [llength $index_registers] == 0} {
-  error "No configuration staging or copy index registers found"
+if {[llength $stage_registers] == 0} {
+  error "No configuration staging registers found"
 }
 set registers {}
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
 }
 set stage_cells [get_fanin -to [get_pins -of_objects $stage_registers -filter "lib_pin_name == D"] -flat -only_cells]
-set stage_count 0
-foreach cell [concat $stage_registers $index_registers $stage_cells] {
+set mux_count 0
+foreach cell $stage_cells {
   set inst [$block findInst [get_full_name $cell]]
-  if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [$inst isBlock]} {
-    continue
-  }
-  if {$cell ni $stage_registers && $cell ni $index_registers && [dict exists $registers [get_full_name $cell]]} {
+  if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [$inst isBlock] ||
+      [dict exists $registers [get_full_name $cell]]} {
     continue
   }
   $band addInst $inst
   incr band_cells
-  incr stage_count
+  incr mux_count
 }
-puts "Floorplan: [llength $stage_registers] staging registers, [llength $index_registers] copy index registers\
-  and [expr {$stage_count - [llength $stage_registers] - [llength $index_registers]}] multiplexer cells join the band"
+puts "Floorplan: $mux_count multiplexer cells of the configuration copy join the band"
 puts "Floorplan: $band_cells cells fenced into the east band"
 
 # Place pins on their edges
