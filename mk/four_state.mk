@@ -1,4 +1,4 @@
-# Four-state power cycle and memory BIST on the final netlists
+# Four-state power sequences and memory BIST on the final netlists
 
 HAWFINCH_NETLIST ?= build/hawfinch/results/6_final.v
 FOLD_PART_NETLIST ?= build/fold_part/results/6_final.v
@@ -15,8 +15,24 @@ FOUR_STATE_MODELS := $(FOUR_STATE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 FOUR_STATE_VVP = timeout $(FOUR_STATE_TIMEOUT) vvp -n $(FOUR_STATE_WORK)/four_state.vvp \
   +expect=$(FOUR_STATE_WORK)/expect.hex
 
-.PHONY: four-state four-state-fails bist-netlist bist-netlist-fails
-four-state four-state-fails bist-netlist bist-netlist-fails: SHELL := /bin/bash
+# Sequences, each with its bad input and the message that must catch it
+FOUR_STATE_RUNS := turnover track dwell timeout
+FOUR_STATE_TARGETS := $(addprefix four-state-,$(FOUR_STATE_RUNS))
+FOUR_STATE_WHAT_turnover := power-good lost in a turnover
+FOUR_STATE_WHAT_track := power-down on entry to tracking, tracking with VDD_ACQ off, power-up
+FOUR_STATE_WHAT_dwell := power-good lost in a dwell, recovery
+FOUR_STATE_WHAT_timeout := power-good that never comes, time-out, later power-up
+FOUR_STATE_BAD_turnover := clamp_open
+FOUR_STATE_BAD_track := clamp_open
+FOUR_STATE_BAD_dwell := clear_skipped
+FOUR_STATE_BAD_timeout := clamp_open
+FOUR_STATE_CATCH_clamp_open := unknowns reached [1-9][0-9]* top storage bits
+FOUR_STATE_CATCH_clear_skipped := clear pass left [1-9][0-9]* of
+
+.PHONY: four-state four-state-fails $(FOUR_STATE_TARGETS) $(addsuffix -fails,$(FOUR_STATE_TARGETS))
+.PHONY: four-state-clocks-fails bist-netlist bist-netlist-fails four-state-cases
+four-state four-state-fails $(FOUR_STATE_TARGETS) $(addsuffix -fails,$(FOUR_STATE_TARGETS)) \
+  four-state-clocks-fails bist-netlist bist-netlist-fails: SHELL := /bin/bash
 
 # Wrapped netlists, power-off model and checks
 $(FOUR_STATE_WORK)/fs_top.vh: $(HAWFINCH_NETLIST) $(FOLD_PART_NETLIST) scripts/four_state_prep.py \
@@ -36,33 +52,49 @@ $(FOUR_STATE_WORK)/four_state.vvp: $(FOUR_STATE_WORK)/fs_top.vh tests/netlist/fo
 	  $(addprefix $(FOUR_STATE_WORK)/, fs_cells.v hawfinch.v fold_part.v) $(FOUR_STATE_MODELS) \
 	  > $(FOUR_STATE_WORK)/compile.log 2>&1 || { grep -v "sorry: ifnone" $(FOUR_STATE_WORK)/compile.log; exit 1; }
 
-four-state: $(FOUR_STATE_WORK)/four_state.vvp $(FOUR_STATE_WORK)/expect.hex
-	@echo "four-state: power cycle on $(HAWFINCH_NETLIST) and $(FOLD_PART_NETLIST)"
-	@set -o pipefail; SECONDS=0; \
-	$(FOUR_STATE_VVP) +run=power 2>&1 | tee $(FOUR_STATE_WORK)/power.log || \
-	  { echo "four-state: FAIL after $$SECONDS s"; exit 1; }; \
-	grep -q "^four_state: power PASS" $(FOUR_STATE_WORK)/power.log || \
-	  { echo "four-state: FAIL, the run did not reach its end"; exit 1; }; \
-	echo "four-state: PASS ($$SECONDS s)"
+# The case files of the track, dwell and timeout runs, from the model
+four-state-cases:
+	python3 scripts/four_state_cases.py
 
-# The clamps are forced open once the partitions are off, and the unknowns must be caught
-four-state-fails: $(FOUR_STATE_WORK)/four_state.vvp $(FOUR_STATE_WORK)/expect.hex
-	@echo "four-state-fails: clamps forced open after the power-good loss, the run must fail"
-	@set -o pipefail; SECONDS=0; log=$(FOUR_STATE_WORK)/power_clamp_open.log; \
-	if $(FOUR_STATE_VVP) +run=power +bad=clamp_open 2>&1 | tee $$log; then \
-	  echo "four-state-fails: FAIL, the run passed with the clamps open"; exit 1; fi; \
+four-state: $(FOUR_STATE_TARGETS)
+four-state-fails: $(addsuffix -fails,$(FOUR_STATE_TARGETS))
+
+$(FOUR_STATE_TARGETS): four-state-%: $(FOUR_STATE_WORK)/four_state.vvp $(FOUR_STATE_WORK)/expect.hex
+	@echo "four-state-$*: $(FOUR_STATE_WHAT_$*), on $(HAWFINCH_NETLIST) and $(FOLD_PART_NETLIST)"
+	@set -o pipefail; SECONDS=0; log=$(FOUR_STATE_WORK)/$*.log; \
+	$(FOUR_STATE_VVP) +run=$* 2>&1 | tee $$log || { echo "four-state-$*: FAIL after $$SECONDS s"; exit 1; }; \
+	grep -q "^four_state: $* PASS" $$log || { echo "four-state-$*: FAIL, the run did not reach its end"; exit 1; }; \
+	echo "four-state-$*: PASS, $$(sed -n 's/^four_state: FIGURE core_cycles //p' $$log) core cycles ($$SECONDS s)"
+
+$(addsuffix -fails,$(FOUR_STATE_TARGETS)): four-state-%-fails: $(FOUR_STATE_WORK)/four_state.vvp \
+  $(FOUR_STATE_WORK)/expect.hex
+	@echo "four-state-$*-fails: $(FOUR_STATE_WHAT_$*) with $(FOUR_STATE_BAD_$*), the run must fail"
+	@set -o pipefail; SECONDS=0; log=$(FOUR_STATE_WORK)/$*_$(FOUR_STATE_BAD_$*).log; \
+	if $(FOUR_STATE_VVP) +run=$* +bad=$(FOUR_STATE_BAD_$*) 2>&1 | tee $$log; then \
+	  echo "four-state-$*-fails: FAIL, the run passed with $(FOUR_STATE_BAD_$*)"; exit 1; fi; \
+	grep -Eq "$(FOUR_STATE_CATCH_$(FOUR_STATE_BAD_$*))" $$log || \
+	  { echo "four-state-$*-fails: FAIL, the run did not fail on $(FOUR_STATE_BAD_$*)"; exit 1; }; \
+	echo "four-state-$*-fails: PASS, $$(grep -Eo "$(FOUR_STATE_CATCH_$(FOUR_STATE_BAD_$*)).*" $$log) ($$SECONDS s)"
+
+# Unknown ev_valid and hsel for a cycle after reset must be caught by the clk_ro and hclk checks
+four-state-clocks-fails: $(FOUR_STATE_WORK)/four_state.vvp
+	@echo "four-state-clocks-fails: ev_valid and hsel unknown for a cycle, the run must fail at clk_ro and hclk"
+	@set -o pipefail; SECONDS=0; log=$(FOUR_STATE_WORK)/dwell_inputs_x.log; \
+	if $(FOUR_STATE_VVP) +run=dwell +bad=inputs_x 2>&1 | tee $$log; then \
+	  echo "four-state-clocks-fails: FAIL, the run passed with unknown inputs"; exit 1; fi; \
+	for clock in clk_ro hclk; do grep -q "^four_state: unknown in .* ($$clock)$$" $$log || \
+	  { echo "four-state-clocks-fails: FAIL, no unknown storage found at $$clock edges"; exit 1; }; done; \
 	grep -Eq "unknowns reached [1-9][0-9]* top storage bits" $$log || \
-	  { echo "four-state-fails: FAIL, the run did not fail on unknown top storage"; exit 1; }; \
-	echo "four-state-fails: PASS, $$(grep -Eo "unknowns reached .*" $$log) ($$SECONDS s)"
+	  { echo "four-state-clocks-fails: FAIL, the run did not fail on unknown top storage"; exit 1; }; \
+	echo "four-state-clocks-fails: PASS, $$(grep -c "^four_state: unknown in .* (clk_ro)$$" $$log) clk_ro and \
+	$$(grep -c "^four_state: unknown in .* (hclk)$$" $$log) hclk storage bits named ($$SECONDS s)"
 
 bist-netlist: $(FOUR_STATE_WORK)/four_state.vvp
-	@echo "bist-netlist: memory BIST on $(HAWFINCH_NETLIST) and $(FOLD_PART_NETLIST)"
-	@set -o pipefail; SECONDS=0; \
-	$(FOUR_STATE_VVP) +run=bist 2>&1 | tee $(FOUR_STATE_WORK)/bist.log || \
-	  { echo "bist-netlist: FAIL after $$SECONDS s"; exit 1; }; \
-	grep -q "^four_state: bist PASS" $(FOUR_STATE_WORK)/bist.log || \
-	  { echo "bist-netlist: FAIL, the run did not reach its end"; exit 1; }; \
-	echo "bist-netlist: PASS ($$SECONDS s)"
+	@echo "bist-netlist: memory BIST and its interlocks on $(HAWFINCH_NETLIST) and $(FOLD_PART_NETLIST)"
+	@set -o pipefail; SECONDS=0; log=$(FOUR_STATE_WORK)/bist.log; \
+	$(FOUR_STATE_VVP) +run=bist 2>&1 | tee $$log || { echo "bist-netlist: FAIL after $$SECONDS s"; exit 1; }; \
+	grep -q "^four_state: bist PASS" $$log || { echo "bist-netlist: FAIL, the run did not reach its end"; exit 1; }; \
+	echo "bist-netlist: PASS, $$(sed -n 's/^four_state: FIGURE core_cycles //p' $$log) core cycles ($$SECONDS s)"
 
 # One read data bit held at 0 in each SRAM of the list in turn, which BIST must report alone
 bist-netlist-fails: $(FOUR_STATE_WORK)/four_state.vvp

@@ -21,9 +21,14 @@ SRAM_MODELS = {
 SRAM_WORDS = 256
 PARTITION = "fold_part"
 TOP = "hawfinch"
+CLOCKS = ("clk_core", "clk_ro", "hclk")
+
+# clock pin of each kind of storage cell, and whether it stores on the rising edge there
+CLOCK_PINS = (("CLK", True), ("GATE_N", True), ("GATE", False))
 FIFO_RESULT_BIT = 12
 
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"^sg13g2_inv_")
 AND2 = re.compile(r"^sg13g2_and2_")
 TIE_HIGH = re.compile(r"^sg13g2_tiehi")
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"}
@@ -269,6 +274,7 @@ class Design:
         top_modules.pop(PARTITION, None)
         self.modules.update(top_modules)
         self.check_cells()
+        self.driver_maps = {}
 
     def check_cells(self):
         for module in self.modules.values():
@@ -277,16 +283,87 @@ class Design:
                         and instance.cell not in self.modules:
                     raise PrepError(f"{instance.name} in {module.name} is of unknown cell {instance.cell}")
 
-    def walk(self, module_name, prefix, into_partition):
-        """Storage cells and SRAMs below a module as (path names, instance, module)."""
+    def walk(self, module_name, prefix, into_partition, chain=None):
+        """Storage cells and SRAMs below a module as (path names, instance, module, chain), where
+        chain holds the (module name, instance) pairs from the module down."""
+        chain = chain or [(module_name, None)]
         for instance in self.modules[module_name].instances:
             names = prefix + [instance.name]
             if instance.cell in self.modules:
                 if instance.cell == PARTITION and not into_partition:
                     continue
-                yield from self.walk(instance.cell, names, into_partition)
+                yield from self.walk(instance.cell, names, into_partition, chain + [(instance.cell, instance)])
             elif instance.cell in SRAM_MODELS or self.kit[instance.cell]["storage"]:
-                yield names, instance, self.modules[module_name]
+                yield names, instance, self.modules[module_name], chain
+
+    def drivers(self, module_name):
+        """Driver of every net bit of a module, and the input port bits."""
+        if module_name not in self.driver_maps:
+            module = self.modules[module_name]
+            found = {}
+            for instance in module.instances:
+                if instance.cell in self.kit:
+                    outputs = self.kit[instance.cell]["outputs"]
+                elif instance.cell in self.modules:
+                    sub = self.modules[instance.cell]
+                    outputs = [port for port in sub.ports if sub.direction.get(port) == "output"]
+                else:
+                    continue
+                for pin in outputs:
+                    for index, bit in enumerate(instance.pins.get(pin, [])):
+                        found[bit] = (instance, pin, index)
+            for left, right in module.assigns:
+                found[left] = (None, right, 0)
+            inputs = {}
+            for port in module.ports:
+                if module.direction.get(port) == "input":
+                    for index, bit in enumerate(module.bits_of(port)):
+                        inputs[bit] = (port, index)
+            self.driver_maps[module_name] = (found, inputs)
+        return self.driver_maps[module_name]
+
+    def clock_of(self, chain, net, what):
+        """Top port behind a clock net through buffers, inverters, clock gates and the hierarchy,
+        and whether an odd number of inverters lies on the way."""
+        inverted = False
+        for _ in range(10000):
+            module_name = chain[-1][0]
+            found, inputs = self.drivers(module_name)
+            if net in found:
+                instance, pin, index = found[net]
+                if instance is None:
+                    net = pin
+                elif instance.cell in self.modules:
+                    chain = chain + [(instance.cell, instance)]
+                    net = self.modules[instance.cell].bits_of(pin)[index]
+                elif BUFFER.match(instance.cell) or INVERTER.match(instance.cell):
+                    inverted ^= bool(INVERTER.match(instance.cell))
+                    net = instance.pins["A"][0]
+                elif self.kit[instance.cell]["clock_gate"]:
+                    net = instance.pins["CLK"][0]
+                else:
+                    raise PrepError(f"the clock of {what} passes {instance.cell} {instance.name} in {module_name}")
+            elif net in inputs:
+                port, index = inputs[net]
+                if len(chain) == 1:
+                    return net, inverted
+                net = chain[-1][1].pins[port][index]
+                chain = chain[:-1]
+            else:
+                raise PrepError(f"the clock of {what} has no driver at {net} in {module_name}")
+        raise PrepError(f"the clock of {what} loops")
+
+    def storage_clock(self, chain, instance, what):
+        """Top clock port at whose rising edge a storage cell holds its value."""
+        for pin, rising in CLOCK_PINS:
+            if pin in instance.pins:
+                clock, inverted = self.clock_of(chain, instance.pins[pin][0], what)
+                if clock not in CLOCKS:
+                    raise PrepError(f"{what} is clocked from {clock}")
+                if rising == inverted:
+                    raise PrepError(f"{what} stores on the falling edge of {clock}, which the bench does not check")
+                return clock
+        raise PrepError(f"{what} ({instance.cell}) has no clock pin")
 
 
 def tie_high_nets(module):
@@ -378,14 +455,14 @@ def write_partitions(out, design, partitions, source):
     cells = list(design.walk(PARTITION, [], True))
     scramble = []
     srams = []
-    for names, instance, _ in cells:
+    for names, instance, _, _ in cells:
         path = path_of(names)
         if instance.cell in SRAM_MODELS:
             model, array, registers, _ = SRAM_MODELS[instance.cell]
             scramble.append(f"for (int word = 0; word < {SRAM_WORDS}; word++) `FS_PART.{path}.{model}.{array}[word] = 'x;\n")
             for register in registers:
                 scramble.append(f"`FS_PART.{path}.{model}.{register} = 'x;\n")
-            srams.append(names)
+            srams.append((names, instance.cell))
         elif design.kit[instance.cell]["clock_gate"]:
             scramble.append(f"`FS_PART.{path}.notifier = (`FS_PART.{path}.notifier !== 1'b1);\n")
         else:
@@ -405,6 +482,13 @@ def write_partitions(out, design, partitions, source):
         lines.extend(f"  force `FS_PART.{reference(port)} = 'x;\n" for port in outputs)
         lines.append("  `undef FS_PART\n")
     lines.append("endtask\n\n")
+    lines.append("function automatic int partitions_not_in_reset();\n")
+    lines.append("  int count;\n")
+    lines.append("  count = 0;\n")
+    for name in partitions:
+        lines.append(f"  if (dut.{reference(name)}.rst_n !== 1'b0) count++;\n")
+    lines.append("  return count;\n")
+    lines.append("endfunction\n\n")
     lines.append("task automatic partitions_on();\n")
     for name in partitions:
         lines.append(f"  release dut.{reference(name)}.rst_n;\n")
@@ -438,13 +522,14 @@ def read_exemptions(path):
 
 
 def write_top(out, design, exemptions, source):
-    """The top's storage, checked for unknowns, less the listed exemptions."""
-    checked = []
+    """The top's storage, checked for unknowns at the rising edges of its own clock, less the
+    listed exemptions."""
+    checked = {clock: [] for clock in CLOCKS}
     exempt = []
     unreset = []
     srams = []
     tie_high = {}
-    for names, instance, module in design.walk(TOP, [], False):
+    for names, instance, module, chain in design.walk(TOP, [], False):
         name = shown(names)
         info = design.kit.get(instance.cell)
         if instance.cell in SRAM_MODELS:
@@ -466,52 +551,69 @@ def write_top(out, design, exemptions, source):
         if not info["clock_gate"] and (reset is None or instance.pins.get(reset, ["const1"])[0] in tie_high[module.name]):
             unreset.append((name, instance.cell))
         node = "int_fwire_int_GATE" if info["clock_gate"] else "Q"
-        checked.append(f"dut.{path_of(names)}.{node}")
+        clock = design.storage_clock(chain, instance, name)
+        checked[clock].append(f"dut.{path_of(names)}.{node}")
     for pattern, _, count in exemptions:
         if count == 0:
             raise PrepError(f"exemption {pattern} matches nothing in the top")
-    if not checked:
-        raise PrepError("no storage cells in the top")
+    for clock in CLOCKS:
+        if not checked[clock]:
+            raise PrepError(f"no storage cells on {clock} in the top")
 
     lines = [HEADER.format(source)]
-    lines.append(f"localparam int TOP_STATE_BITS = {len(checked)};\n\n")
-    lines.append("function automatic logic [TOP_STATE_BITS-1:0] top_state();\n")
-    lines.append("  return {\n")
-    lines.append(",\n".join(f"    {name}" for name in checked))
-    lines.append("\n  };\n")
-    lines.append("endfunction\n\n")
-    lines.append("function automatic string top_state_name(input int index);\n")
-    lines.append("  case (index)\n")
-    for index, name in enumerate(reversed(checked)):
-        text = name.replace("\\", "\\\\")
-        lines.append(f"    {index}: return \"{text}\";\n")
-    lines.append("    default: return \"?\";\n")
-    lines.append("  endcase\n")
-    lines.append("endfunction\n\n")
-    lines.append("task automatic list_storage_exceptions();\n")
+    total = sum(len(names) for names in checked.values())
+    lines.append(f"localparam int TOP_STATE_BITS = {total};\n")
+    for clock in CLOCKS:
+        lines.append(f"localparam int {clock.upper()}_STATE_BITS = {len(checked[clock])};\n")
+    for clock in CLOCKS:
+        width = f"{clock.upper()}_STATE_BITS"
+        lines.append(f"\nfunction automatic logic [{width}-1:0] {clock}_state();\n")
+        lines.append("  return {\n")
+        lines.append(",\n".join(f"    {name}" for name in checked[clock]))
+        lines.append("\n  };\n")
+        lines.append("endfunction\n\n")
+        lines.append(f"function automatic string {clock}_state_name(input int index);\n")
+        lines.append("  case (index)\n")
+        for index, name in enumerate(reversed(checked[clock])):
+            text = name.replace("\\", "\\\\")
+            lines.append(f"    {index}: return \"{text}\";\n")
+        lines.append("    default: return \"?\";\n")
+        lines.append("  endcase\n")
+        lines.append("endfunction\n")
+    lines.append("\ntask automatic list_storage_exceptions();\n")
     for name, reason in exempt:
         lines.append(f"  $display(\"four_state: not checked: %s (%s)\", \"{name}\", \"{reason}\");\n")
     for name, cell in unreset:
         lines.append(f"  $display(\"four_state: checked without a reset: %s (%s)\", \"{name}\", \"{cell}\");\n")
     lines.append("endtask\n")
     (out / "fs_top.vh").write_text("".join(lines))
-    return len(checked), exempt, unreset, srams
+    return {clock: len(names) for clock, names in checked.items()}, exempt, unreset, srams
 
 
 def write_clamps(out, enables, source):
     lines = [HEADER.format(source)]
     lines.append(f"localparam int CLAMP_GATES = {len(enables)};\n\n")
+    gates = sorted(enables, key=lambda item: item[0].name)
     lines.append("task automatic open_clamps();\n")
-    for instance, pin in sorted(enables, key=lambda item: item[0].name):
+    for instance, pin in gates:
         lines.append(f"  force dut.{reference(instance.name)}.{pin} = 1'b1;\n")
-    lines.append("endtask\n")
+    lines.append("endtask\n\n")
+    lines.append("function automatic int clamp_gates_not_closed();\n")
+    lines.append("  int count;\n")
+    lines.append("  count = 0;\n")
+    for instance, pin in gates:
+        lines.append(f"  if (dut.{reference(instance.name)}.{pin} !== 1'b0) count++;\n")
+    lines.append("  return count;\n")
+    lines.append("endfunction\n")
     (out / "fs_clamps.vh").write_text("".join(lines))
 
 
 def write_srams(out, partitions, part_srams, top_srams, source):
     """SRAMs in BIST_RESULT order, with a stuck read data bit for each."""
     banks = {}
-    for names in part_srams:
+    part_models = set()
+    for names, cell in part_srams:
+        part_models.add(cell)
         match = re.search(r"gen_hyp\[(\d+)\]", shown(names))
         if not match:
             raise PrepError(f"cannot tell the bank of SRAM {shown(names)}")
@@ -519,6 +621,9 @@ def write_srams(out, partitions, part_srams, top_srams, source):
     num_hyp = len(part_srams)
     if sorted(banks) != list(range(num_hyp)):
         raise PrepError(f"partition banks {sorted(banks)}")
+    if len(part_models) != 1:
+        raise PrepError(f"partition banks of {len(part_models)} kinds")
+    part_model = part_models.pop()
     if len(top_srams) != 1:
         raise PrepError(f"{len(top_srams)} SRAMs in the top, expected the FIFO alone")
 
@@ -547,6 +652,22 @@ def write_srams(out, partitions, part_srams, top_srams, source):
     lines.append("    default: return -1;\n")
     lines.append("  endcase\n")
     lines.append("endfunction\n\n")
+    # Bank words, and the bank clear writes, which go through the BIST port
+    model, array, _, _ = SRAM_MODELS[part_model]
+    bank_paths = [path for _, path, _, _ in entries[:-1]]
+    lines.append(f"localparam int BANK_WORDS = {len(bank_paths) * SRAM_WORDS};\n\n")
+    lines.append("function automatic int bank_words_not_zero();\n")
+    lines.append("  int count;\n")
+    lines.append("  count = 0;\n")
+    lines.append(f"  for (int word = 0; word < {SRAM_WORDS}; word++) begin\n")
+    for path in bank_paths:
+        lines.append(f"    if (dut.{path}.{model}.{array}[word] !== '0) count++;\n")
+    lines.append("  end\n")
+    lines.append("  return count;\n")
+    lines.append("endfunction\n\n")
+    lines.append("task automatic skip_clear_writes();\n")
+    lines.extend(f"  force dut.{path}.A_BIST_WEN = 1'b0;\n" for path in bank_paths)
+    lines.append("endtask\n\n")
     lines.append("task automatic force_stuck_bit(input int index);\n")
     lines.append("  case (index)\n")
     for index, (_, path, _, port) in enumerate(entries):
@@ -602,8 +723,10 @@ def main():
 
         print(f"four_state_prep: partition has {storage} storage cells, {len(part_srams)} SRAMs "
               f"and {len(outputs)} output ports")
-        print(f"four_state_prep: top has {checked} checked storage bits, {len(unreset)} of them without a reset, "
-              f"and {len(exempt)} exempt")
+        print(f"four_state_prep: top has {sum(checked.values())} checked storage bits, "
+              f"{len(unreset)} of them without a reset, and {len(exempt)} exempt")
+        for clock, count in checked.items():
+            print(f"four_state_prep: {count} of them at the rising edges of {clock}")
         for name, cell in unreset:
             print(f"four_state_prep: checked without a reset: {name} ({cell})")
         print(f"four_state_prep: {len(enables)} clamp gates behind {len(loaded)} partition output bits with loads, "
