@@ -67,13 +67,18 @@ ci:
 	$(MAKE) --no-print-directory fold_part-views FOLD_PART_ABSTRACT_ODB=3_place.odb
 	$(MAKE) --no-print-directory early-fold_part
 	$(MAKE) --no-print-directory early-hawfinch
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) --no-print-directory upf-check
+	$(MAKE) --no-print-directory upf-check-fails
+	@echo "ci: 11 passed, 0 failed"
 
 # Every level from a clean checkout to GDS, then the full sign-off of each and the project's own
 # checks on the final netlists. Every check runs, and the target fails if any of them failed.
 OWN_CHECKS := fold_part-route-clock hawfinch-route-clock scan-trace scan-check scan-check-fails \
-  four-state four-state-fails bist-netlist bist-netlist-fails flat-timing flat-timing-fails \
-  antenna antenna-fails
+  four-state-turnover four-state-turnover-fails four-state-track four-state-track-fails \
+  four-state-dwell four-state-dwell-fails four-state-timeout four-state-timeout-fails \
+  four-state-clocks-fails bist-netlist bist-netlist-fails flat-timing flat-timing-fails \
+  antenna antenna-fails upf-check-final upf-check-fails targets-floorplan targets-layout \
+  targets-layout-fails targets-clock targets-clock-fails targets-bench targets-bench-fails
 
 .PHONY: signoff
 signoff:

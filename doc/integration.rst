@@ -37,8 +37,11 @@ partitions. ``pwr_acq_good`` must rise within 4096 ``clk_core`` cycles of
 ``pwr_acq_req`` (29 us), or the top reports a power error.
 
 The UPF of both levels is in ``upf/``. No level shifters are needed. Isolation
-is built into the RTL as AND clamps, so the implementation tools must not
-insert their own.
+is built into the RTL as AND clamps, so the UPF states no isolation strategy
+and the implementation tools must not insert their own. ``make upf-check``
+reads both files in OpenROAD against the synthesized netlists, and
+``make upf-check-final`` against the final databases. Every domain element,
+scope, supply and signal name must resolve.
 
 Clocks and resets
 -----------------

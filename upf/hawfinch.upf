@@ -36,7 +36,9 @@ create_pst hawfinch_pst -supplies {VDD VDD_ACQ VSS}
 add_pst_state acq -pst hawfinch_pst -state {ON ON GND}
 add_pst_state track -pst hawfinch_pst -state {ON OFF GND}
 
-# Describe the clamps that the RTL already contains: the iso_clamp AND gates
-# in the top, enabled by clamp_n from pwr_ctl. No tool inserts cells from this.
-set_isolation iso_acq_out -domain PD_ACQ -applies_to outputs -clamp_value 0 \
-    -isolation_signal u_pwr_ctl/clamp_n -isolation_sense low -location parent
+# partition supply pins
+connect_supply_net VDD_ACQ -ports {u_fold0/VDD_ACQ u_fold1/VDD_ACQ u_fold2/VDD_ACQ u_fold3/VDD_ACQ}
+connect_supply_net VSS -ports {u_fold0/VSS u_fold1/VSS u_fold2/VSS u_fold3/VSS}
+
+# The clamps are the iso_clamp AND gates of the RTL, enabled by clamp_n from pwr_ctl, so no
+# isolation strategy is stated for a tool to insert.

@@ -1,0 +1,48 @@
+# Power intent read against the netlists
+
+UPF_WORK ?= $(BUILD)/upf
+UPF_FOLD_PART_ODB ?= $(FOLD_PART_RESULTS)/3_3_place_gp.odb
+UPF_HAWFINCH_ODB ?= $(HAWFINCH_RESULTS)/1_synth.odb
+
+# Read one UPF file in OpenROAD against a database, and show the reader's lines from its log
+UPF_READ = mkdir -p $(UPF_WORK) && UPF_FILE=$(1) UPF_ODB=$(2) UPF_WRITE=$(UPF_WORK)/$(3)_openroad.upf \
+  openroad -no_init -no_splash -threads 1 -exit scripts/upf_read.tcl > $(UPF_WORK)/$(3).log 2>&1; \
+  status=$$?; grep '^upf_read' $(UPF_WORK)/$(3).log || tail -5 $(UPF_WORK)/$(3).log
+
+.PHONY: upf-check upf-check-final upf-check-fails
+
+# The placed partition carries its supply pins. The synthesized top has none yet, so its own
+# supply ports are checked within the file there and against the pins in upf-check-final.
+upf-check: $(UPF_FOLD_PART_ODB) $(UPF_HAWFINCH_ODB)
+	@echo "upf-check: fold_part.upf against $(UPF_FOLD_PART_ODB)"
+	@$(call UPF_READ,upf/fold_part.upf,$(UPF_FOLD_PART_ODB),fold_part); exit $$status
+	@echo "upf-check: hawfinch.upf against $(UPF_HAWFINCH_ODB)"
+	@$(call UPF_READ,upf/hawfinch.upf,$(UPF_HAWFINCH_ODB),hawfinch); exit $$status
+	@echo "upf-check: PASS, both levels"
+
+upf-check-final:
+	@echo "upf-check-final: both levels against their final databases"
+	@test -s $(FOLD_PART_RESULTS)/6_final.odb && test -s $(HAWFINCH_RESULTS)/6_final.odb || \
+	  { echo "upf-check-final: FAIL, a final database is missing"; exit 1; }
+	@$(call UPF_READ,upf/fold_part.upf,$(FOLD_PART_RESULTS)/6_final.odb,fold_part_final); exit $$status
+	@$(call UPF_READ,upf/hawfinch.upf,$(HAWFINCH_RESULTS)/6_final.odb,hawfinch_final); exit $$status
+	@echo "upf-check-final: PASS, both levels"
+
+# Each bad name must be reported: an element, a supply net, a domain and a signal in the top's
+# file, and in the partition's a supply port that matches none of its supply pins
+UPF_BAD_NAMES := u_fold4 VDD_AQC PD_AQC u_pwr_ctl/clamp_x
+
+upf-check-fails: $(UPF_FOLD_PART_ODB) $(UPF_HAWFINCH_ODB)
+	@echo "upf-check-fails: tests/cases/upf_bad_names.upf against $(UPF_HAWFINCH_ODB), the read must fail"
+	@$(call UPF_READ,tests/cases/upf_bad_names.upf,$(UPF_HAWFINCH_ODB),bad_names); \
+	if [ $$status -eq 0 ]; then echo "upf-check-fails: FAIL, the bad names passed"; exit 1; fi; \
+	for name in $(UPF_BAD_NAMES); do \
+	  grep -q "^upf_read: MISS .* $$name[ ,]" $(UPF_WORK)/bad_names.log || \
+	    { echo "upf-check-fails: FAIL, $$name was not reported"; exit 1; }; \
+	done
+	@echo "upf-check-fails: tests/cases/upf_bad_supply.upf against $(UPF_FOLD_PART_ODB), the read must fail"
+	@$(call UPF_READ,tests/cases/upf_bad_supply.upf,$(UPF_FOLD_PART_ODB),bad_supply); \
+	if [ $$status -eq 0 ]; then echo "upf-check-fails: FAIL, the bad supply port passed"; exit 1; fi; \
+	grep -q "^upf_read: MISS .* supply port VDD_AQC matches no supply pin" $(UPF_WORK)/bad_supply.log || \
+	  { echo "upf-check-fails: FAIL, VDD_AQC was not reported against the supply pins"; exit 1; }
+	@echo "upf-check-fails: PASS, the reads failed on $(UPF_BAD_NAMES) and on the supply port VDD_AQC"
