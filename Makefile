@@ -69,7 +69,9 @@ ci:
 	$(MAKE) --no-print-directory early-hawfinch
 	$(MAKE) --no-print-directory upf-check
 	$(MAKE) --no-print-directory upf-check-fails
-	@echo "ci: 11 passed, 0 failed"
+	$(MAKE) --no-print-directory flat-timing-partial-fails
+	$(MAKE) --no-print-directory handoff-files-fails
+	@echo "ci: 13 passed, 0 failed"
 
 # Every level from a clean checkout to GDS, then the full sign-off of each and the project's own
 # checks on the final netlists. Every check runs, and the target fails if any of them failed.
@@ -78,7 +80,8 @@ OWN_CHECKS := fold_part-route-clock hawfinch-route-clock scan-trace scan-check s
   four-state-dwell four-state-dwell-fails four-state-timeout four-state-timeout-fails \
   four-state-clocks-fails bist-netlist bist-netlist-fails flat-timing flat-timing-fails \
   antenna antenna-fails upf-check-final upf-check-fails targets-floorplan targets-layout \
-  targets-layout-fails targets-clock targets-clock-fails targets-bench targets-bench-fails
+  targets-layout-fails targets-clock targets-clock-fails targets-bench targets-bench-fails \
+  boundary-compare handoff-files handoff-files-fails
 
 .PHONY: signoff
 signoff:
@@ -91,22 +94,3 @@ signoff:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: no run or check failed; each sign-off verdict is in its log"
-
-# Hand-off views of both levels, gathered in one folder
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff:
-	$(MAKE) --no-print-directory fold_part-gds fold_part-views hawfinch-gds hawfinch-views
-	mkdir -p $(HANDOFF)
-	cp $(FOLD_PART_RESULTS)/6_final.gds $(HANDOFF)/fold_part.gds
-	cp $(FOLD_PART_RESULTS)/6_final.v $(HANDOFF)/fold_part.v
-	cp $(FOLD_PART_RESULTS)/6_final.spef $(HANDOFF)/fold_part.spef
-	cp $(FOLD_PART_RESULTS)/6_final.sdc $(HANDOFF)/fold_part.sdc
-	cp $(FOLD_PART_VIEWS)/fold_part.lef $(FOLD_PART_VIEWS)/fold_part_*.lib $(HANDOFF)/
-	cp $(HAWFINCH_RESULTS)/6_final.gds $(HANDOFF)/hawfinch.gds
-	cp $(HAWFINCH_RESULTS)/6_final.v $(HANDOFF)/hawfinch.v
-	cp $(HAWFINCH_RESULTS)/6_final.spef $(HANDOFF)/hawfinch.spef
-	cp $(HAWFINCH_RESULTS)/6_final.sdc $(HANDOFF)/hawfinch.sdc
-	cp $(HAWFINCH_OWN_VIEWS)/hawfinch.lef $(HAWFINCH_OWN_VIEWS)/hawfinch_*.lib $(HANDOFF)/
-	cp upf/*.upf $(HANDOFF)/

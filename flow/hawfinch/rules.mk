@@ -74,7 +74,7 @@ $(HAWFINCH_RESULTS)/2_floorplan.odb: $(HAWFINCH_RESULTS)/2_3_floorplan_tapcell.o
 
 # Global placement, with the top's own chains stitched between its two passes
 $(HAWFINCH_RESULTS)/3_3_place_gp.odb: $(HAWFINCH_RESULTS)/2_floorplan.odb $(call HAWFINCH_CONFIG,Placement) \
-    flow/hawfinch/scan_chains.tcl flow/lib/supplies.tcl
+    flow/hawfinch/band.tcl flow/hawfinch/scan_chains.tcl flow/lib/supplies.tcl
 	$(HAWFINCH_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
@@ -193,11 +193,19 @@ hawfinch-check: $(HAWFINCH_RESULTS)/3_3_place_gp.odb
 	  FLOORPLAN_FIRST_ODB=$(abspath $(HAWFINCH_RESULTS)/2_floorplan.odb) \
 	  FLOORPLAN_TARGETS=$(CURDIR)/flow/hawfinch/floorplan_targets.toml
 
+# Parasitics of the final database at each corner, for the views
+HAWFINCH_FINAL_SPEF = $(HAWFINCH_WORK)/objects/6_final_slow.spef
+
+$(HAWFINCH_FINAL_SPEF): $(HAWFINCH_RESULTS)/6_final.odb flow/lib/extract.tcl
+	$(HAWFINCH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=6_extract SESSION_ODB=6_final.odb
+
 # The top's own views for chip integration: one corner per session, from the final database
+# and that corner's parasitics
 HAWFINCH_OWN_VIEWS = $(HAWFINCH_WORK)/views
 
 .PHONY: hawfinch-views
-hawfinch-views: $(HAWFINCH_RESULTS)/6_final.odb constraints/hawfinch_acq.sdc flow/lib/session.tcl flow/lib/abstract.tcl
+hawfinch-views: $(HAWFINCH_RESULTS)/6_final.odb $(HAWFINCH_FINAL_SPEF) constraints/hawfinch_acq.sdc \
+    flow/lib/session.tcl flow/lib/abstract.tcl
 	mkdir -p $(HAWFINCH_OWN_VIEWS)
 	$(foreach corner,slow typ fast,$(HAWFINCH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$(corner) SESSION_ODB=6_final.odb \
