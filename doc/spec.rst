@@ -420,6 +420,19 @@ The band's width follows from the aspect ratio and is wider than the
 keep-out needs, so the own regions are filled well below 53%, although the
 spine itself is at 53%.
 
+The configuration copy to the partitions has one register stage
+(``cfg_stage_word``) after its word multiplexer. The staging registers, the
+multiplexers and the copy index that selects the word are fenced into the
+band beside the configuration registers, so that the 1.2 mm run to the
+partitions' pins is a path from register to register. This also keeps the
+configuration bits out of the spine's tracks under the FIFO SRAM.
+
+Standard cells keep a halo of 2.4 um east and west of the FIFO SRAM and
+2.415 um north and south. The SRAM's NWell reaches its east and west edges and
+0.225 um below it, a cell's NWell reaches 0.24 um past its side and 0.39 um
+past its top, and the PWell between NWells of different nets must be 1.8 um
+wide. The east and west halo is rounded up to whole sites (0.48 um).
+
 .. list-table::
    :header-rows: 1
 
@@ -462,6 +475,16 @@ at 1.25 times full-rate power is 1.6% at the workload's power. It is shared
 as 1.2% (14.4 mV) for the top, where the current travels 2 mm, and 0.4%
 (4.8 mV) for the partition, which is fed over its whole area.
 
+Every strap edge and tap is drawn on the 5 nm manufacturing grid. Where
+TopMetal1 and TopMetal2 of one net overlap, TopVia2 cuts (0.9 um at a pitch
+of 1.96 um) are laid in an array centred on the overlap, with its first cut
+on the grid and 0.5 um of both metals round every cut. Where overlaps of one
+net meet, as where a strap crosses two straps of the other layer, the
+larger overlap is laid first, and cuts of the smaller one that would come
+closer than 1.06 um to a laid cut are left out. The VDD_ACQ strip beside the
+keep-out is five straps of 28.45 um with 4 um slits next to the 30 um trunk,
+since TopMetal2 wider than 30 um needs slits.
+
 The estimate on the placed top (``make hawfinch-ir-estimate``, five taps per
 net as the only sources, 34 mW per partition) gives 3.68 mV on VDD_ACQ,
 4.24 mV on VSS and 1.92 mV on VDD. With only the middle via of each
@@ -483,12 +506,24 @@ access, BIST and the edge cases.
 
 The gate-level netlists after routing are checked by the project's own
 simulations in Icarus: a scan shift through all 20 chains with a 0011 flush
-and a capture with the partitions off (``make scan-check``), a power cycle
-of the partitions with their state unknown while off, including a loss of
-power-good in mid-turnover (``make four-state``), and memory BIST on every
-SRAM (``make bist-netlist``). Flat timing across both levels
+and a capture with the partitions off (``make scan-check``), and power
+cycles of the partitions with their state and outputs unknown while off
+(``make four-state``). The power cycles cover a power-down on entry to
+tracking with three frames off and the power-up and clear pass after them,
+a loss of power-good in mid-dwell and in mid-turnover, and a power-up whose
+power-good never comes until the controller's time-out. Every top flop is
+checked at the active edge of its own clock, and every output at the edges
+of the clock that launches it. Memory BIST runs on every SRAM with its
+interlocks (``make bist-netlist``). Flat timing across both levels
 (``make flat-timing``) reads both final netlists with their extracted
-parasitics in OpenSTA.
+parasitics in OpenSTA. The antenna diodes are in the parasitics but not in
+the netlists, so each diode pin is joined into its net first, and a net
+with only part of its parasitics fails the check.
+
+The stricter antenna deck of the tool notes runs on the top's GDS
+(``make antenna``). It credits a diode only on the layers that already join
+it to the gate, and fails on a metal ratio over 220 or a via ratio over 22,
+10% over the kit's limits of 200 and 20.
 
 RTL freeze
 ----------
