@@ -5,6 +5,7 @@ fold_part,bench_track_latency_cycles,39
 fold_part,cell_area_um2,437370
 fold_part,core_area_um2,1.0626e+06
 fold_part,die_area_um2,1.08024e+06
+fold_part,die_aspect,1.20003
 fold_part,excepted_endpoints,0
 fold_part,exceptions,4
 fold_part,hold_slack_ns,0.101165
@@ -17,16 +18,17 @@ fold_part,wire_length_um,1.28108e+06
 hawfinch,bench_dwell_gap_cycles,661
 hawfinch,bench_fold_events_per_kcycle,500
 hawfinch,bench_track_latency_cycles,39
-hawfinch,cell_area_um2,557903
+hawfinch,cell_area_um2,556442
 hawfinch,core_area_um2,6.09035e+06
 hawfinch,die_area_um2,6.09035e+06
-hawfinch,excepted_endpoints,11918
-hawfinch,exceptions,72
-hawfinch,hold_slack_ns,0.081386
+hawfinch,die_aspect,1.19996
+hawfinch,excepted_endpoints,11955
+hawfinch,exceptions,75
+hawfinch,hold_slack_ns,-0.006977
 hawfinch,max_delays_ns,77.142
 hawfinch,period_ns,7.142
-hawfinch,power_mw,112.852
-hawfinch,setup_slack_ns,0.027777
+hawfinch,power_mw,112.328
+hawfinch,setup_slack_ns,-0.417174
 hawfinch,synth_cells,22323
-hawfinch,timed_endpoints,57635
-hawfinch,wire_length_um,2.01391e+06
+hawfinch,timed_endpoints,57636
+hawfinch,wire_length_um,1.94461e+06

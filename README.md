@@ -8,34 +8,32 @@ two-axis steering word keeps it in an 8x8 pixel window. The always-on top
 `hawfinch` (VDD) contains four copies of the fold partition `fold_part` on the
 switchable rail VDD_ACQ, which is turned off once the terminal tracks.
 
-![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 08)](doc/images/hawfinch_route.png)
+![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 10)](doc/images/hawfinch_route.png)
 
-The design is **not signed off**. The partition passes its sign-off. The top
-(run 09, flow `6ca36dc`, RTL `8047d92`) now passes DRC with nothing pending,
-and the port skew miss is gone, but setup misses by 0.550 ns at slow on the
-configuration copy (`cfg_copy_index` to `cfg_stage_word`), because its
-registers were not in the band where the floorplan meant to put them. Commit
-`f089b01` fixes that placement; its top reaches +0.144 ns setup at the clock
-tree, and its route and sign-off are run 10. The figures below name the run
-that made each; the records are in `runs/`.
+The design is **not signed off**. The partition passes its sign-off
+(`SIGNOFF PASS`, run 10's partition run). The top (run 10, flow `f089b01`,
+RTL `8047d92`) passes DRC, LVS, IR, clocks, electrical and every function
+check, and misses setup by 0.417 ns on ten endpoints of the configuration
+copy and hold by 7 ps at `scan_in[0]`; both stand in `signoff/pending`. The
+figures below name the run that made each; the records are in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup **-0.550 ns** (28 endpoints of the configuration copy), hold +0.001 ns | fold_part run 11 and its rebuild in run 09; hawfinch run 09 |
+| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup **-0.417 ns** (10 endpoints of the configuration copy), hold **-0.007 ns** (`scan_in[0]`) | fold_part run 11, rebuilt in runs 09 and 10; hawfinch run 10 |
 | `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period (slack +5.55 ns after routing, from a session on the routed database) | hawfinch run 09 |
-| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels | fold_part run 11, hawfinch run 09 |
-| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 661, 39 | sign-off bench (run 08), `make targets-bench` |
-| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 3.86 mV (0.32%), VDD 2.69 mV, VDD_ACQ 2.57 mV; partition 0.046% | hawfinch run 09, fold_part run 11 |
-| Power | | 112.33 mW at the top, each partition 20.73 mW | hawfinch run 09, fold_part run 11 |
+| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels | fold_part run 11, hawfinch run 10 |
+| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 661, 39 | sign-off bench, hawfinch run 10 |
+| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 4.09 mV (0.34%), VDD 3.41 mV, VDD_ACQ 2.57 mV; partition 0.046% | hawfinch run 10, fold_part run 11 |
+| Power | | 112.33 mW at the top, each partition 20.73 mW | hawfinch run 10, fold_part run 11 |
 | Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,236 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, run 09 |
-| DRC and LVS | clean, no waiver | clean at both levels | fold_part run 11, hawfinch run 09 |
-| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: **2 gates at 243.5** (Metal4) at (1901.2, 1214.1) um | hawfinch run 09, `make antenna` |
-| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass on the run 08 netlists; not run on run 09 | `make scan-check` |
-| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 09 netlists |
-| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs | `make bist-netlist` on the run 09 netlists |
-| Function | bench, coverage, mutants, gate simulation | 16 bench runs pass, coverage and mutants pass in CI at the default seed | `make ci` on `c9626c8` |
+| DRC and LVS | clean, no waiver | clean at both levels | fold_part run 11, hawfinch runs 09 and 10 |
+| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass on run 10 (two gates at 205.5, within 220); run 09 had two at 243.5 | `make antenna` on runs 09 and 10 |
+| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass on the run 08 netlists; not run on runs 09 and 10 | `make scan-check` |
+| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 09 and run 10 netlists |
+| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs | `make bist-netlist` on the run 09 and run 10 netlists |
+| Function | bench, coverage, mutants, gate simulation | 16 bench runs, coverage, mutants and gate simulation pass at the top | hawfinch run 10; `make ci` on `c9626c8` |
 
 ## Status
 
@@ -58,11 +56,17 @@ Closed:
 
 Open:
 
-- Top setup on the configuration copy (run 09); run 10 on `f089b01` carries
-  the fix.
-- The stricter antenna deck finds two gates over 220 in the run 09 GDS. The
-  flow's antenna repair uses the technology LEF's rules, which credit a
-  driver joined only by a higher metal, so it does not see them.
+- Top setup: ten `cfg_stage_word` endpoints miss by up to 0.417 ns at slow
+  (run 10). The copy index is clocked behind the sequencer's clock gate,
+  about 0.4 ns late, and drives the decoders of all the word multiplexers.
+  The flow's repair, on the flow SDC, saw the path as met; sign-off did not.
+- Top hold: 7 ps at `scan_in[0]` to the first flop of chain 0 (run 10).
+- `levels` failed in run 10 only because the partition's full run ended
+  after the top's; a top run after a passing partition run is needed.
+- Bench runs that lower `TRK_FRAME` or `DWELL_LEN` mid-frame or mid-dwell, a
+  mid-dwell `CFG_COMMIT`, mutant seeds 1 to 3 and the planted faults are
+  being written and are not in this commit.
+- Scan shift and flat timing were not run on the run 10 netlists.
 - Partition views are optimistic at the partition's inputs by up to 0.36 ns
   at setup, because derates do not reach inside a Liberty view
   (`make boundary-compare` on run 09); the flat boundary slacks are positive.
