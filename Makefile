@@ -55,6 +55,15 @@ check-floorplan-fails:
 	  echo "check-floorplan-fails: FAIL, the bad floorplan passed"; exit 1; \
 	else echo "check-floorplan-fails: PASS, the bad floorplan was rejected"; fi
 
+# The check of each stage's written constraints must reject a bound widened by the flow
+.PHONY: sdc-exceptions-fails
+sdc-exceptions-fails:
+	@echo "sdc-exceptions-fails: expecting tests/cases/sdc_exceptions_widened.sdc to fail"
+	python3 scripts/sdc_exceptions.py tests/cases/sdc_exceptions_reference.sdc tests/cases/sdc_exceptions_reference.sdc
+	@if python3 scripts/sdc_exceptions.py tests/cases/sdc_exceptions_reference.sdc tests/cases/sdc_exceptions_widened.sdc; then \
+	  echo "sdc-exceptions-fails: FAIL, the widened bound passed"; exit 1; \
+	else echo "sdc-exceptions-fails: PASS, the widened bound was rejected"; fi
+
 # Continuous integration, the README's test command
 .PHONY: ci
 ci:
@@ -71,7 +80,8 @@ ci:
 	$(MAKE) --no-print-directory upf-check-fails
 	$(MAKE) --no-print-directory flat-timing-partial-fails
 	$(MAKE) --no-print-directory handoff-files-fails
-	@echo "ci: 13 passed, 0 failed"
+	$(MAKE) --no-print-directory sdc-exceptions-fails
+	@echo "ci: 14 passed, 0 failed"
 
 # Every level from a clean checkout to GDS, then the full sign-off of each and the project's own
 # checks on the final netlists. Every check runs, and the target fails if any of them failed.

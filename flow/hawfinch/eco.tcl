@@ -5,6 +5,8 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set ::macro_pin_buffers 0
+# Name new cells by repair round, so that a second round adds no name that the first one used
+set round [lindex [split $::env(RUN_LOG_NAME_STEM) _] end]
 
 # Record the pins of every signal net, to find the wires that the repair invalidates
 proc net_pins {net} {
@@ -93,7 +95,7 @@ foreach pin_name [dict keys $macro_pins] {
   } else {
     set y [expr {[$outline yMax] + $row_height}]
   }
-  set name "macro_pin_buffer_[incr ::macro_pin_buffers]"
+  set name "macro_pin_buffer_${round}_[incr ::macro_pin_buffers]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
   $buffer setLocation [$box xMin] $y
   $buffer setPlacementStatus PLACED
@@ -107,6 +109,40 @@ foreach pin_name [dict keys $macro_pins] {
 
 # Repair setup and hold on the routed parasitics, with room for the nets that route again
 repair_timing -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
+
+# Mend each hold miss that repair_timing leaves (RSZ-0064; in run 10 the first flop of scan chain
+# 0 behind scan_in[0], 5 to 7 ps short at the fast corner in every mode) with a delay cell or a
+# buffer in front of its endpoint, where the endpoint's setup slack has room for it
+set mended 0
+# Read every path's endpoint and slack first: a later timing query frees the path objects
+set misses {}
+foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+}
+foreach miss $misses {
+  lassign $miss pin hold_slack
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} {
+    puts "Repair: hold at port $name left, $hold_slack ns"
+    continue
+  }
+  # A delay cell takes about 0.65 ns at the slow corner, a buffer about 0.15
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack >= 1.0} {
+    set cell sg13g2_dlygate4sd3_1
+  } elseif {$setup_slack >= 0.3 && $hold_slack > -0.03} {
+    set cell sg13g2_buf_1
+  } else {
+    puts "Repair: hold at $name left, setup slack $setup_slack ns"
+    continue
+  }
+  set xy [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+  incr mended
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin -location $xy \
+    -buffer_name hold_mend_${round}_$mended -net_name hold_mend_net_${round}_$mended
+  puts "Repair: $cell hold_mend_${round}_$mended in front of $name, hold slack was $hold_slack ns"
+}
+puts [format "Repair: %d hold endpoints mended, hold WNS now %.3f ns" $mended [worst_slack -min]]
 detailed_placement
 check_placement -verbose
 
