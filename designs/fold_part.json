@@ -61,13 +61,14 @@
       "+test=dwell",
       "+test=track",
       "+test=power",
-      "+test=reset_ro",
-      "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=ahb",
+      "+test=reset_ro+reset_core",
+      "+test=ahb+reset_ahb",
       "+test=bist",
       "+test=edges",
-      "+test=hypotheses"
+      "+test=hypotheses",
+      "+test=dwell_cut",
+      "+test=frame_cut",
+      "+test=commit_mid"
     ]
   },
   "spec": "doc/interface.rst",

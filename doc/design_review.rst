@@ -46,8 +46,9 @@ Findings on the plan
      - Each side's reset reaches the other side as a synchronized request.
        The write side drops and counts events until the core side has
        acknowledged. Core registers answer ERROR during core reset.
-     - Bench runs ``reset_ro`` and ``reset_core``, with exact drop counts
-       and a model-compared dwell afterwards.
+     - Bench run ``reset_ro+reset_core`` (both sequences in one run, since
+       the bench allows twelve runs), with exact drop counts and a
+       model-compared dwell afterwards.
    * - R4
      - ``hresetn`` through a two-flop synchronizer loses a NONSEQ write in
        the first cycle after release. Events right after ``ro_rst_n`` are
@@ -56,8 +57,8 @@ Findings on the plan
      - The AHB slave takes ``hresetn`` directly. The interface states that
        events on the first two ``clk_ro`` edges after release are ignored
        and not counted.
-     - Bench runs ``reset_ahb`` and ``reset_ro`` (access in the first cycle
-       after each reset).
+     - Bench runs ``ahb+reset_ahb`` and ``reset_ro+reset_core`` (access in
+       the first cycle after each reset).
    * - R5
      - BIST started in tracking waits for ever on a clamped ``bist_done``.
        BIST during a dwell leaves March data in the banks. The FIFO's clock
@@ -137,7 +138,8 @@ Cases from the second review
      - After the March test the partition BIST loads patterns through the
        BIST port, makes one functional update per lane, reads back and
        compares, with a carry into every bit and saturation.
-     - Bench run ``bist``.
+     - Bench run ``bist``, and the planted fault ``lane_carry_stuck`` (a
+       carry stuck at 0 in one lane's incrementer), which that run catches.
    * - C4
      - In tracking neither total nor peak exists, so the centroid has no
        defined background and the loop gain falls with background light.
@@ -152,4 +154,5 @@ Cases from the second review
      - The reset reaches the core side as a synchronized request. The core
        side stops reads, clears its pointer synchronously and
        acknowledges, and the write side waits for that acknowledgement.
-     - Bench run ``reset_ro``, and the ``crossings`` check at sign-off.
+     - Bench run ``reset_ro+reset_core``, and the ``crossings`` check at
+       sign-off.

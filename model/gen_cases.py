@@ -57,6 +57,16 @@ FLAG_RESULT = 1 << 2
 FLAG_COUNT = 1 << 4
 FLAG_ABORT = 1 << 5
 FLAG_AT_LEAST = 1 << 6
+FLAG_CUT = 1 << 7
+
+# Writes go in at the start of their segment, or after its first events have
+# left the FIFO, which puts them in mid-dwell or mid-frame. Events of a
+# segment's second part are sent after those writes, under segment number
+# PART_TWO + segment.
+AT_START = 0
+AT_MIDDLE = 1
+PART_TWO = 0x40
+PART_GAP_NS = 1500.0
 
 
 def period_addr(hyp):
@@ -76,8 +86,8 @@ class Case:
         self.events = []
         self.expect = {}
 
-    def write(self, segment, addr, data):
-        self.writes.append((segment, addr, data))
+    def write(self, segment, addr, data, phase=AT_START):
+        self.writes.append((segment, phase, addr, data))
 
     def add_events(self, segment, scheduled):
         for gap, word, repeat in scheduled:
@@ -100,8 +110,8 @@ class Case:
 
     def save(self):
         lines = [HEADER]
-        for segment, addr, data in self.writes:
-            lines.append(f"{segment:02x}00{addr:04x}{data:08x}\n")
+        for segment, phase, addr, data in self.writes:
+            lines.append(f"{segment:02x}{phase:02x}{addr:04x}{data:08x}\n")
         (CASES / f"{self.name}_writes.hex").write_text("".join(lines))
         if not self.events:
             print(f"gen_cases: {self.name}: {len(self.writes)} writes")
@@ -256,31 +266,32 @@ def run_events(block, scheduled):
     return folded
 
 
-def dwell_segment(case, block, segment, scheduled):
+def dwell_segment(case, block, segment, scheduled, extra_flags=0, second=()):
     """Fold a scheduled segment, close the dwell and store the expected record."""
-    folded = run_events(block, scheduled)
+    folded = run_events(block, scheduled) + run_events(block, second)
     result = block.dwell_end()
-    flags = FLAG_RESULT | FLAG_COUNT
+    flags = FLAG_RESULT | FLAG_COUNT | extra_flags
     if block.lock:
         flags |= FLAG_LOCK
     if result.steered:
         flags |= FLAG_STEER
     case.add_events(segment, scheduled)
+    case.add_events(PART_TWO + segment, second)
     case.expect_segment(segment, block, flags, folded)
-    print(f"  {case.name} dwell {segment}: {len(scheduled)} events, {folded} folded, "
+    print(f"  {case.name} dwell {segment}: {len(scheduled) + len(second)} events, {folded} folded, "
           f"best {result.best} slot {result.slots[result.best]} peak {result.peaks[result.best]} "
           f"total {result.totals[result.best]} above {int(result.above)} B {result.background} "
           f"lock {int(block.lock)} steer {int(result.steered)} win {block.win_word:04x}")
     return result
 
 
-def frame_segment(case, block, segment, scheduled):
+def frame_segment(case, block, segment, scheduled, extra_flags=0):
     folded = 0
     for _, word, repeat in scheduled:
         for _ in range(repeat):
             folded += block.track(word)
     result = block.frame_end()
-    flags = FLAG_COUNT
+    flags = FLAG_COUNT | extra_flags
     if block.lock:
         flags |= FLAG_LOCK
     if result.steered:
@@ -331,6 +342,27 @@ def traffic_scene(rng, block, start_tag, cycles, in_fraction):
             col = rng.randint(0, 31)
         scheduled.append((0, event_word(row, col, tag), 1))
     return scheduled, tag
+
+
+def tag_in_slot(block, hyp, t_from, slot):
+    """A time tag at or after t_from whose event lands in the middle of a slot of hyp.
+
+    The gap is solved from the phase step of D * 256 mod P and then checked
+    against the exact arithmetic, which may differ by a tick or two.
+    """
+    period = block.periods[hyp]
+    recip = block.recips[hyp]
+    tracker = block.trackers[hyp]
+    low = -((-slot << 28) // recip)
+    high = min(period, -((-(slot + 1) << 28) // recip))
+    target = (low + high) // 2
+    start = (t_from - tracker.t_prev) % TIME_MOD if tracker.have_prev else 0
+    gap = start + ((target - tracker.phi - start * 256) % period) // 256
+    for extra in range(0, 4 * (period // 256) + 64):
+        t = tracker.t_prev + gap + extra
+        if slot_probe(block, hyp, t % TIME_MOD) == slot:
+            return t
+    raise ValueError(f"no tag in slot {slot} of hypothesis {hyp}")
 
 
 def slot_probe(block, hyp, t):
@@ -854,6 +886,273 @@ def gen_hypotheses(num_hyp):
     for hyp in range(num_all):
         photons = 160 if hyp % 2 == 0 else 45
         tag = sweep_dwell(rng, case, block, num_all + hyp, hyp, tag, length, photons=photons)
+
+    # A dwell with no events carries the longer DWELL_LEN and a third set. Its
+    # periods lie just below 40 ticks, whose reciprocal 0x66666 has a Booth
+    # digit of -2 and +2 in turn in every upper position. The fourth set, just
+    # above 26.67 ticks, has them the other way round.
+    segment = 2 * num_all
+    third = [10240 - hyp for hyp in range(num_all)]
+    fourth = [6827 + hyp for hyp in range(num_all)]
+    case.write(segment, REG["DWELL_LEN"], LANE_DWELL_LEN)
+    for hyp in range(num_all):
+        case.write(segment, period_addr(hyp), third[hyp])
+        case.write(segment, recip_addr(hyp), recip_word(third[hyp]))
+    case.write(segment, REG["CFG_COMMIT"], 1)
+    dwell_segment(case, block, segment, [])
+    block.set_config(third)
+
+    # every lane of every bank counts past 0x00F0, the fourth set going in meanwhile
+    for hyp in range(num_all):
+        segment += 1
+        case.write(segment, period_addr(hyp), fourth[hyp])
+        case.write(segment, recip_addr(hyp), recip_word(fourth[hyp]))
+        writes = 2
+        if hyp == num_all - 1:
+            case.write(segment, REG["CFG_COMMIT"], 1)
+            writes = 3
+        tag = lane_dwell(rng, case, block, segment, hyp, tag, LANE_BURST, LANE_BEACON,
+                         LANE_DWELL_LEN, writes)
+
+    # the fourth set in short dwells
+    block.set_config(fourth)
+    case.write(segment + 1, REG["DWELL_LEN"], length)
+    for hyp in range(num_all):
+        segment += 1
+        tag = lane_dwell(rng, case, block, segment, hyp, tag, 16, 56, length, 1 if hyp == 0 else 0)
+    case.save()
+
+
+def lane_dwell(rng, case, block, segment, hyp, tag, burst, beacon, length, writes=0):
+    """Hypothesis hyp wins with one word of each of its four lanes counted to burst.
+
+    A burst of events with one time tag lands in one slot of every hypothesis.
+    For hyp the four bursts land in slots s0 to s0 + 3 of one pixel, one word
+    with a lane each, and single events on its period add to slot s0 of
+    another pixel, so that hyp wins. Gaps of up to 2^21 ticks scatter the
+    other hypotheses, and no two bursts may share a slot of one of them.
+    """
+    plan = copy.deepcopy(block)
+    burst_pixel = (block.win_y + 3, block.win_x + 4)
+    beacon_pixel = (block.win_y + 4, block.win_x + 3)
+    for attempt in range(40):
+        trial = copy.deepcopy(plan)
+        base = rng.choice((0, 4, 8))
+        t = tag
+        scheduled = []
+
+        # give a fresh tracker its phase reference first
+        if not trial.trackers[hyp].have_prev:
+            word = event_word(*beacon_pixel, t)
+            scheduled.append((1, word, 1))
+            trial.fold(word)
+        order = ["beacon"] * beacon
+        for lane in range(4):
+            order.insert(rng.randint(0, len(order)), lane)
+        taken = {other: set() for other in range(block.num_all) if other != hyp}
+        for item in order:
+            slot = base if item == "beacon" else base + item
+            for _ in range(60):
+                t_next = tag_in_slot(trial, hyp, t + rng.randint(150_000, 1_400_000), slot)
+                others = {other: slot_probe(trial, other, t_next % TIME_MOD) for other in taken}
+                if item == "beacon" or all(others[other] not in taken[other] for other in taken):
+                    break
+            t = t_next
+            if item == "beacon":
+                word = event_word(*beacon_pixel, t)
+                scheduled.append((1, word, 1))
+                trial.fold(word)
+            else:
+                for other in taken:
+                    taken[other].add(others[other])
+                word = event_word(*burst_pixel, t)
+                scheduled.append((1, word, burst))
+                for _ in range(burst):
+                    trial.fold(word)
+        outcome = copy.deepcopy(trial).dwell_end()
+        if outcome.best == hyp and outcome.above:
+            break
+    else:
+        raise ValueError(f"no lane dwell for hypothesis {hyp}")
+    cell = trial.banks[hyp][8 * (burst_pixel[0] - block.win_y) + burst_pixel[1] - block.win_x]
+    assert all(cell[base + lane] == burst for lane in range(4)), cell
+    budget = send_budget_ro(length, DWELL_START_NS + writes * WRITE_NS)
+    if 2 * (beacon + 4 * burst + 1) >= budget:
+        raise ValueError("lane dwell too long")
+    result = dwell_segment(case, block, segment, scheduled)
+    assert result.best == hyp and result.above, (hyp, result.best, result.peaks)
+    return (t + 5_000) % TIME_MOD
+
+
+def gen_dwell_cut(num_hyp):
+    """DWELL_LEN lowered in mid-dwell, below and then above the cycles already run."""
+    rng = random.Random(0x4857_000C)
+    case = Case("dwell_cut")
+    block = Block(num_hyp=num_hyp)
+    ticks = hypothesis_ticks(num_hyp)
+    length = 3072
+    configure(case, block, ticks, 25, length)
+    block.loop = True
+    block.win_auto = True
+    tag = 2_700_000
+
+    # dwell 0 has run about 1100 cycles when 512 is written, so it closes at once
+    sched, tag = beacon_scene(rng, block, tag, CUT_RUN, pick(ticks, 6), 0.4, (3.4, 3.8),
+                              photons=7.0, background=100)
+    case.write(0, REG["DWELL_LEN"], 512, AT_MIDDLE)
+    result = dwell_segment(case, block, 0, sched, FLAG_CUT)
+    assert result.above and result.steered
+
+    # Dwell 1 opens at 512 cycles and is raised to 2560 at once. Lowered to 2048
+    # after its events, it closes when it has run 2048 cycles.
+    tag += 5_000
+    case.write(1, REG["DWELL_LEN"], 2560)
+    case.write(1, REG["DWELL_LEN"], 2048, AT_MIDDLE)
+    sched, tag = beacon_scene(rng, block, tag, 1500, pick(ticks, 1), 0.7, (2.6, 4.5),
+                              photons=7.0, background=100, writes=1)
+    result = dwell_segment(case, block, 1, sched)
+    assert result.above and result.steered
+
+    # dwell 2 runs 2048 cycles
+    tag += 5_000
+    sched, tag = beacon_scene(rng, block, tag, 2048, pick(ticks, 9), 0.2, (4.1, 3.0),
+                              photons=4.0)
+    result = dwell_segment(case, block, 2, sched)
+    assert result.above
+    case.save()
+
+
+def gen_frame_cut(num_hyp):
+    """TRK_FRAME lowered in mid-frame, below and then above the cycles already run.
+
+    A dwell below threshold comes first and a dwell above threshold last, so
+    that stat_lock, raised by the frames in between, must stay high through the
+    last turnover. The periods lie far apart, so that in the last dwell the
+    partition that won the first one stays below threshold.
+    """
+    rng = random.Random(0x4857_000D)
+    case = Case("frame_cut")
+    block = Block(num_hyp=num_hyp)
+    ticks = [100.0 * 1.5 ** h for h in range(NUM_PART * num_hyp)]
+    length = 2048
+    frame = 2048
+    configure(case, block, ticks, 100, length,
+              extra=((REG["TRK_FRAME"], frame), (REG["TRK_BKG"], 1), (REG["GAIN"], (0x18 << 8) | 0x60)))
+    block.trk_bkg = 1
+    block.set_gain(0x60, 0x18)
+    block.loop = True
+    block.win_auto = True
+    tag = 600_000
+
+    def frame_scene(length, offset, writes=0):
+        nonlocal tag
+        start_ns = FRAME_START_NS + writes * WRITE_NS
+        budget = send_budget_ro(length, start_ns)
+        span = int(budget * T_RO) - 200
+        scene = Scene(rng, tag, start_ns)
+        spot = (block.win_y + offset[0], block.win_x + offset[1])
+        scene.beacon(span, 250.0, 0.0, spot, 0.9, 2.0)
+        rows, cols = clip_region(window_region(block, 2))
+        scene.background(span, 100, rows, cols)
+        sched, tag = scene.schedule(block, budget, limit_ns=drain_limit_ns(length))
+        tag += 3_000
+        return sched
+
+    # a dwell of background alone, below threshold
+    sched, tag = beacon_scene(rng, block, tag, length, 1000.0, 0.5, (3.5, 3.5),
+                              photons=0.0, background=200)
+    result = dwell_segment(case, block, 0, sched)
+    assert not result.above and not block.lock
+    first_part = result.best // num_hyp
+
+    # the first frame carries nothing
+    tag += 5_000
+    frame_segment(case, block, 1, [])
+
+    # frame 2 has run about 1100 cycles when 512 is written, so it closes at once
+    sched = frame_scene(CUT_RUN, (3.5, 3.5))
+    case.write(2, REG["TRK_FRAME"], 512, AT_MIDDLE)
+    result = frame_segment(case, block, 2, sched, FLAG_CUT)
+    assert result.steered
+
+    # Frame 3 starts at 512 cycles and is raised to 2048 at once. Lowered to 1600
+    # after its events, it closes when it has run 1600 cycles.
+    case.write(3, REG["TRK_FRAME"], 2048)
+    case.write(3, REG["TRK_FRAME"], 1600, AT_MIDDLE)
+    result = frame_segment(case, block, 3, frame_scene(1300, (4.6, 2.4), writes=1))
+    assert result.steered
+
+    # frame 4 runs 1600 cycles
+    result = frame_segment(case, block, 4, frame_scene(1600, (2.7, 4.3)))
+    assert result.steered and block.lock
+
+    # back in acquisition after a power-up, which clears the trackers and banks
+    block.partition_reset()
+    tag += 5_000
+    hyp = ((first_part + 1) % NUM_PART) * num_hyp + 1
+    sched, tag = beacon_scene(rng, block, tag, length, ticks[hyp], 0.6, (3.6, 3.3),
+                              photons=6.0)
+    result = dwell_segment(case, block, 5, sched)
+    assert result.above and block.lock and not result.part_above[first_part], result.peaks
+    case.save()
+
+
+def gen_commit_mid(num_hyp):
+    """CFG_COMMIT in mid-dwell, with events before and after it.
+
+    The dwell finishes with the set it opened with, including its threshold, and
+    the new set is copied in its turnover. The new threshold is one above the
+    dwell's peak, so the report shows which threshold was used.
+    """
+    rng = random.Random(0x4857_000E)
+    case = Case("commit_mid")
+    block = Block(num_hyp=num_hyp)
+    ticks = hypothesis_ticks(num_hyp)
+    num_all = NUM_PART * num_hyp
+    length = 3072
+    configure(case, block, ticks, 30, length)
+    block.loop = True
+    block.win_auto = True
+    hyp = num_all - 2
+    period = ticks[hyp]
+    tag = 3_900_000
+
+    # the new period of the beacon's hypothesis goes into the shadow set before the events
+    moved = period_word(1300.0)
+    case.write(0, period_addr(hyp), moved)
+    case.write(0, recip_addr(hyp), recip_word(moved))
+
+    # events in the first 1100 cycles, then CFG_COMMIT, then the rest of the beacon
+    start_tag = tag
+    first, tag = beacon_scene(rng, block, tag, CUT_RUN, period, 0.3, (3.2, 3.9),
+                              photons=3.0, background=80, writes=3)
+    tag += 1_500
+    second_ns = (CUT_RUN - TAIL_CORE) * T_CORE + PART_GAP_NS
+    budget = send_budget_ro(length, second_ns)
+    phase = ((start_tag + 0.3 * period - tag) % period) / period
+    scene = Scene(rng, tag, second_ns)
+    spot = (block.win_y + 3.2, block.win_x + 3.9)
+    scene.beacon(int(budget * T_RO) - 300, period, phase, spot, 0.8, 3.0)
+    rows, cols = clip_region(window_region(block, 2))
+    scene.background(int(budget * T_RO) - 300, 80, rows, cols)
+    second, tag = scene.schedule(block, budget, limit_ns=drain_limit_ns(length))
+    case.write(0, REG["CFG_COMMIT"], 1, AT_MIDDLE)
+
+    peek = copy.deepcopy(block)
+    run_events(peek, first + second)
+    threshold = max(peek.dwell_end().peaks) + 1
+    case.write(0, REG["THRESHOLD"], threshold)
+    result = dwell_segment(case, block, 0, first, second=second)
+    assert result.above and result.best == hyp and result.steered, (result.best, result.peaks)
+
+    # the next dwell runs with the new set, every tracker cleared
+    periods = list(block.periods)
+    periods[hyp] = moved
+    block.set_config(periods, threshold=threshold)
+    tag += 5_000
+    sched, tag = beacon_scene(rng, block, tag, length, 1300.0, 0.6, (4.3, 2.9), photons=6.0)
+    result = dwell_segment(case, block, 1, sched)
+    assert result.above and result.best == hyp, (result.best, result.peaks, threshold)
     case.save()
 
 
@@ -866,6 +1165,10 @@ def gen_workload(num_hyp):
 
 
 SATURATION_STEPS = 40
+CUT_RUN = 1100
+LANE_BURST = 272
+LANE_BEACON = 270
+LANE_DWELL_LEN = 4352
 SAT_FLOOD = 96_000
 SAT_DWELL_LEN = 140_000
 
@@ -885,6 +1188,9 @@ def main():
     gen_bist(num_hyp)
     gen_edges(num_hyp)
     gen_hypotheses(num_hyp)
+    gen_dwell_cut(num_hyp)
+    gen_frame_cut(num_hyp)
+    gen_commit_mid(num_hyp)
 
 
 if __name__ == "__main__":

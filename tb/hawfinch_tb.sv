@@ -67,6 +67,11 @@ module hawfinch_tb;
   localparam int F_COUNT = 4;
   localparam int F_ABORT = 5;
   localparam int F_AT_LEAST = 6;
+  localparam int F_CUT = 7;
+
+  // when a segment's writes go in
+  localparam logic [7:0] AT_START = 8'h00;
+  localparam logic [7:0] AT_MIDDLE = 8'h01;
 
   // limits from the specification
   localparam int TURNOVER_MAX = 1199;
@@ -76,6 +81,8 @@ module hawfinch_tb;
   localparam int CLEAR_PASS = 256;
   localparam int PWR_TIMEOUT = 4096;
   localparam int BIST_LIMIT = 16384;
+  localparam int MARCH_OPS = 10 * 256;
+  localparam logic [31:0] FIFO_FAIL = 32'h1000;
 
   // Inputs change this long after a clock edge. Driven at the edge itself
   // they would reach the design's flops in that same edge in Verilator.
@@ -85,6 +92,7 @@ module hawfinch_tb;
   localparam int EV_MAX = 8192;
   localparam int WR_MAX = 256;
   localparam int SEG_MAX = 64;
+  localparam int PART_TWO = 64;
   localparam int START_WAIT_RO = 16;
   localparam int TAIL_MIN = 100;
   localparam int DRAIN = 60;
@@ -215,8 +223,8 @@ module hawfinch_tb;
 
   // watchdog
   initial begin
-    #3_000_000;
-    fail("watchdog: run did not finish in 3 ms");
+    #4_000_000;
+    fail("watchdog: run did not finish in 4 ms");
   end
 
   // ---------------------------------------------------------------------
@@ -226,9 +234,9 @@ module hawfinch_tb;
   logic [63:0] wr_mem [0:WR_MAX-1];
   logic [31:0] ex_mem [0:8*SEG_MAX-1];
   logic [31:0] par_mem [0:3];
-  int seg_first [0:SEG_MAX-1];
-  int seg_end [0:SEG_MAX-1];
-  int seg_events [0:SEG_MAX-1];
+  int seg_first [0:2*SEG_MAX-1];
+  int seg_end [0:2*SEG_MAX-1];
+  int seg_events [0:2*SEG_MAX-1];
   int seg_count;
 
   task automatic load_cases(input string name, input bit with_events);
@@ -236,7 +244,7 @@ module hawfinch_tb;
     for (int i = 0; i < WR_MAX; i++) wr_mem[i] = '1;
     for (int i = 0; i < 8 * SEG_MAX; i++) ex_mem[i] = '0;
     seg_count = 0;
-    for (int s = 0; s < SEG_MAX; s++) begin
+    for (int s = 0; s < 2 * SEG_MAX; s++) begin
       seg_first[s] = 0;
       seg_end[s] = 0;
       seg_events[s] = 0;
@@ -246,15 +254,16 @@ module hawfinch_tb;
     $readmemh({"tests/cases/", name, "_events.hex"}, ev_mem);
     $readmemh({"tests/cases/", name, "_expect.hex"}, ex_mem);
 
-    // index the segments
+    // index the segments, a second part under PART_TWO + segment
     for (int i = 0; i < EV_MAX; i++) begin
       int seg;
       if (ev_mem[i][63:56] == 8'hFF) break;
       seg = int'(ev_mem[i][63:56]);
+      if (seg >= 2 * SEG_MAX) fail($sformatf("segment %0d in %s_events.hex", seg, name));
       if (seg_end[seg] == 0) seg_first[seg] = i;
       seg_end[seg] = i + 1;
       seg_events[seg] += int'(ev_mem[i][55:48]) + 1;
-      seg_count = seg + 1;
+      if (seg < PART_TWO) seg_count = seg + 1;
     end
   endtask
 
@@ -280,6 +289,8 @@ module hawfinch_tb;
   logic prev_acq_on;
   logic prev_req;
   logic prev_good;
+  logic prev_lock;
+  int lock_changes;
   logic [31:0] prev_steer;
   longint dwell_rise_cycle;
   longint dwell_fall_cycle;
@@ -367,7 +378,15 @@ module hawfinch_tb;
       if (pwr_acq_req && !prev_req) req_rise_cycle = core_cycle;
       if (!pwr_acq_req && prev_req) req_fall_cycle = core_cycle;
       if (pwr_acq_good && !prev_good) good_rise_cycle = core_cycle;
+
+      // stat_lock follows a result, so it changes at most once between closes
+      if (stat_lock !== prev_lock) begin
+        lock_changes = lock_changes + 1;
+        if (lock_changes > 1) fail("stat_lock changed twice after one dwell or frame close");
+      end
+      if ((!stat_dwell && prev_dwell) || stat_frame) lock_changes = 0;
     end
+    if (!core_rst_n) lock_changes = 0;
 
     prev_dwell = stat_dwell;
     prev_frame = stat_frame;
@@ -376,6 +395,7 @@ module hawfinch_tb;
     prev_req = pwr_acq_req;
     prev_good = pwr_acq_good;
     prev_steer = {steer_y, steer_x};
+    prev_lock = stat_lock;
   end
 
   // ---------------------------------------------------------------------
@@ -865,7 +885,9 @@ module hawfinch_tb;
     logic [31:0] out;
     logic [31:0] turn;
     int folded;
+    int events;
     folded = int'(ex(seg, 7));
+    events = seg_events[seg] + seg_events[PART_TWO + seg];
     wait_core(ex_flag(seg, F_AT_LEAST) ? 1000 : DRAIN);
     read_counts(fold, out, turn);
     if (ex_flag(seg, F_AT_LEAST)) begin
@@ -877,7 +899,7 @@ module hawfinch_tb;
       exp_fold = fold;
     end else begin
       exp_fold = exp_fold + 32'(folded);
-      exp_out = exp_out + 32'(seg_events[seg] - folded);
+      exp_out = exp_out + 32'(events - folded);
     end
     if (fold !== exp_fold || out !== exp_out || turn !== exp_turn)
       fail($sformatf("segment %0d counts FOLD %0d OUT %0d TURN %0d, expected %0d %0d %0d",
@@ -932,21 +954,88 @@ module hawfinch_tb;
   // ---------------------------------------------------------------------
   // configuration and power
 
-  task automatic apply_writes(input int seg);
+  task automatic apply_writes(input int seg, input logic [7:0] phase = AT_START);
     for (int i = 0; i < WR_MAX; i++) begin
       if (wr_mem[i][55:48] == 8'hFF) break;
-      if (int'(wr_mem[i][63:56]) == seg) ahb_write(wr_mem[i][43:32], wr_mem[i][31:0]);
+      if (int'(wr_mem[i][63:56]) == seg && wr_mem[i][55:48] == phase)
+        ahb_write(wr_mem[i][43:32], wr_mem[i][31:0]);
     end
   endtask
 
-  // a segment that commits a new set leaves CFG_PENDING set until its turnover
-  function automatic logic [31:0] pending_after(input int seg);
+  function automatic bit has_write(input int seg, input logic [7:0] phase, input logic [11:0] addr,
+                                   input bit any_addr);
     for (int i = 0; i < WR_MAX; i++) begin
       if (wr_mem[i][55:48] == 8'hFF) break;
-      if (int'(wr_mem[i][63:56]) == seg && wr_mem[i][43:32] == A_CFG_COMMIT) return ST_CFG_PENDING;
+      if (int'(wr_mem[i][63:56]) == seg && wr_mem[i][55:48] == phase && (any_addr || wr_mem[i][43:32] == addr))
+        return 1'b1;
     end
-    return 32'h0;
+    return 1'b0;
   endfunction
+
+  // a segment that commits a new set leaves CFG_PENDING set until its turnover
+  function automatic logic [31:0] pending_after(input int seg);
+    return has_write(seg, AT_START, A_CFG_COMMIT, 1'b0) ? ST_CFG_PENDING : 32'h0;
+  endfunction
+
+  // Apply the writes that a segment makes after its first events. With F_CUT
+  // they lower DWELL_LEN or TRK_FRAME below the cycles already run, and the
+  // dwell or frame must close while the write is on its way through the
+  // bridge. Otherwise it must still be open afterwards, to close at its new
+  // length, which the monitor checks.
+  logic frame_cut;
+
+  task automatic mid_writes(input int seg, input bit in_frame, output bit closed);
+    longint start;
+    longint stop;
+    longint ran;
+    bit cut;
+    string what;
+    closed = 1'b0;
+    if (!has_write(seg, AT_MIDDLE, '0, 1'b1)) return;
+    what = $sformatf("segment %0d, %s", seg, in_frame ? "mid-frame" : "mid-dwell");
+    cut = ex_flag(seg, F_CUT);
+    @(negedge clk_core);
+    ran = in_frame ? core_cycle - frame_cycle : core_cycle - dwell_rise_cycle;
+    if (!in_frame) dwell_short_ok = cut;
+    start = core_cycle;
+    apply_writes(seg, AT_MIDDLE);
+    @(negedge clk_core);
+    stop = core_cycle;
+    note($sformatf("%s writes after %0d cycles, over cycles %0d to %0d", what, ran, start, stop));
+
+    // closed during the write, and not before it
+    if (cut && in_frame) begin
+      wait_frame(4, what);
+      if (frame_cycle <= start || frame_cycle > stop)
+        fail($sformatf("%s: frame closed in cycle %0d, the write ran from %0d to %0d", what, frame_cycle, start, stop));
+      if (frame_interval < exp_trk_frame)
+        fail($sformatf("%s: frame closed after %0d cycles, TRK_FRAME is now %0d", what, frame_interval, exp_trk_frame));
+      note($sformatf("%s: frame closed after %0d cycles", what, frame_interval));
+      frame_cut = 1'b1;
+      closed = 1'b1;
+    end else if (cut) begin
+      wait_dwell(1'b0, 4, what);
+      @(negedge clk_core);
+      if (dwell_fall_cycle <= start || dwell_fall_cycle > stop)
+        fail($sformatf("%s: dwell closed in cycle %0d, the write ran from %0d to %0d", what, dwell_fall_cycle, start, stop));
+      if (last_dwell_len < exp_dwell_len)
+        fail($sformatf("%s: dwell closed after %0d cycles, DWELL_LEN is now %0d", what, last_dwell_len, exp_dwell_len));
+      note($sformatf("%s: dwell closed after %0d cycles", what, last_dwell_len));
+      dwell_short_ok = 1'b0;
+      closed = 1'b1;
+    end else if (in_frame) begin
+      if (frame_count != frames_used || core_cycle - frame_cycle + 8 >= exp_trk_frame)
+        fail($sformatf("%s: frame not clearly short of its new length %0d after the write", what, exp_trk_frame));
+    end else begin
+      if (stat_dwell !== 1'b1 || core_cycle - dwell_rise_cycle + 8 >= exp_dwell_len)
+        fail($sformatf("%s: dwell not clearly short of its new length %0d after the write", what, exp_dwell_len));
+    end
+
+    // a commit in mid-dwell waits for the turnover
+    if (has_write(seg, AT_MIDDLE, A_CFG_COMMIT, 1'b0))
+      check_status(ST_ACQ_ON | ST_DWELL | ST_PWR_REQ | ST_CFG_PENDING | (stat_lock ? ST_LOCK : 0),
+                   {what, " CFG_COMMIT"});
+  endtask
 
   task automatic apply_setup();
     apply_writes(255);
@@ -996,11 +1085,28 @@ module hawfinch_tb;
   endtask
 
   task automatic end_segment(input int seg);
+    bit closed;
+    bit counted;
+    bit two_parts;
+    counted = ex_flag(seg, F_COUNT) || ex_flag(seg, F_AT_LEAST);
+    two_parts = seg_end[PART_TWO + seg] != 0;
     wait_sender();
     @(negedge clk_core);
     if (stat_dwell !== 1'b1 || int'(core_cycle - dwell_rise_cycle) > exp_dwell_len - TAIL_MIN)
       fail($sformatf("segment %0d overran its dwell", seg));
-    if (ex_flag(seg, F_COUNT) || ex_flag(seg, F_AT_LEAST)) check_counts(seg);
+    if (counted && !two_parts) check_counts(seg);
+    if (two_parts) wait_core(DRAIN);
+    mid_writes(seg, 1'b0, closed);
+
+    // second part after the writes
+    if (two_parts) begin
+      start_segment(PART_TWO + seg);
+      wait_sender();
+      @(negedge clk_core);
+      if (stat_dwell !== 1'b1 || int'(core_cycle - dwell_rise_cycle) > exp_dwell_len - TAIL_MIN)
+        fail($sformatf("segment %0d overran its dwell", seg));
+      if (counted) check_counts(seg);
+    end
   endtask
 
   // segments first to last, one dwell each, with CTRL.RUN set
@@ -1057,17 +1163,23 @@ module hawfinch_tb;
   // The first pulse closes the empty first segment, each later pulse one more.
   // the next segment's events wait for the loop step, which may move the window
   task automatic run_frames(input int first, input int last);
+    bit closed;
+    frame_cut = 1'b0;
     wait_frame(exp_trk_frame + 4000, "first frame");
     for (int seg = first; seg <= last; seg++) begin
       note($sformatf("frame for segment %0d closed", seg));
       @(negedge clk_core);
-      if (seg > first) begin
+      if (seg > first && !frame_cut) begin
         if (seg == first + 1) note($sformatf("frames %0d cycles apart", frame_interval));
         if (frame_interval != exp_trk_frame)
           fail($sformatf("frames %0d cycles apart, TRK_FRAME is %0d", frame_interval, exp_trk_frame));
       end
+      frame_cut = 1'b0;
       frame_ports(seg);
-      if (seg < last) start_segment(seg + 1);
+      if (seg < last) begin
+        apply_writes(seg + 1);
+        start_segment(seg + 1);
+      end
       frame_regs(seg);
       if (seg < last) begin
         wait_sender();
@@ -1075,7 +1187,8 @@ module hawfinch_tb;
         if (int'(core_cycle - frame_cycle) > exp_trk_frame - TAIL_MIN)
           fail($sformatf("segment %0d overran its frame", seg + 1));
         check_counts(seg + 1);
-        wait_frame(exp_trk_frame + 64, $sformatf("segment %0d", seg + 1));
+        mid_writes(seg + 1, 1'b1, closed);
+        if (!closed) wait_frame(exp_trk_frame + 64, $sformatf("segment %0d", seg + 1));
       end
     end
   endtask
@@ -1136,6 +1249,8 @@ module hawfinch_tb;
     prev_req = 1'b0;
     prev_good = 1'b0;
     prev_steer = '0;
+    prev_lock = 1'b0;
+    lock_changes = 0;
     dwell_rise_cycle = 0;
     dwell_fall_cycle = 0;
     dwell_rises = 0;
@@ -1311,7 +1426,47 @@ module hawfinch_tb;
 
     // drive both steering words into their limits, one loop step a frame
     saturate_steering(6);
+    window_sweep();
     check_accounting("track");
+  endtask
+
+  // Walk the window origin from 24 down to 0 and back up on both axes, one
+  // step a frame, with four events on the corner pixel of the window that
+  // pulls it: pixel 0 on the way down, pixel 63 on the way up.
+  task automatic window_sweep();
+    int x;
+    int y;
+    bit down;
+    ahb_write(A_TRK_FRAME, 32'd400);
+    ahb_write(A_WIN, 32'h1818);
+    @(negedge clk_core);
+    frames_used = frame_count;
+    ahb_write(A_CTRL, MODE_TRACK | LOOP | WIN_AUTO);
+    note("window sweep from 24 to 0 and back");
+    x = 24;
+    y = 24;
+    for (int step = 0; step <= 50; step++) begin
+      wait_frame(exp_trk_frame + 4000, $sformatf("window sweep step %0d", step));
+      wait_core(LATENCY_MAX + 22);
+      expect_reg(A_WIN, {19'h0, 5'(y), 3'h0, 5'(x)}, $sformatf("window sweep step %0d", step));
+      if (step == 50) break;
+
+      // send the pixel, then expect the move of the next loop step
+      down = step < 25;
+      for (int i = 0; i < 4; i++) begin
+        traffic_tag = traffic_tag + 22'd13;
+        drive_event(event_word(down ? y : y + 7, down ? x : x + 7, traffic_tag));
+        drive_idle();
+      end
+      if (down) begin
+        if (x > 0) x--;
+        if (y > 0) y--;
+      end else begin
+        if (x < 24) x++;
+        if (y < 24) y++;
+      end
+    end
+    ahb_write(A_CTRL, 32'h0);
   endtask
 
   // Hold the window, set KP and KI to 255, and send one pixel at x 7, y 0 of
@@ -1324,7 +1479,7 @@ module hawfinch_tb;
     win = ex(first - 1, 5);
     steps = 0;
     while (ex_flag(first + steps, F_STEER)) steps++;
-    // shorten the frame just after a close; when a write in mid-frame takes effect is not specified
+    // shorten the frame just after a close
     wait_frame(exp_trk_frame + 64, "frame before the steering limits");
     ahb_write(A_TRK_FRAME, 32'd256);
     ahb_write(A_CTRL, MODE_TRACK | LOOP);
@@ -1936,7 +2091,7 @@ module hawfinch_tb;
   endtask
 
   // poll until done, checking that tracking entry waits
-  task automatic wait_bist(input string what, input bit refused = 1'b0);
+  task automatic wait_bist(input string what, input bit refused = 1'b0, input logic [31:0] result = '0);
     logic [31:0] data;
     logic [31:0] status;
     longint start;
@@ -1953,13 +2108,18 @@ module hawfinch_tb;
     end while ((data & B_DONE) == 0);
     if ((data & B_BUSY) != 0) fail("BIST.DONE with BUSY");
     note($sformatf("BIST %s done, seen %0d cycles after the start", what, core_cycle - start));
-    expect_reg(A_BIST_RESULT, 32'h0, {"BIST_RESULT ", what});
+
+    // a March C- of 10N on 256 words takes at least that many cycles
+    if (core_cycle - start < MARCH_OPS)
+      fail($sformatf("BIST %s done within %0d cycles, shorter than a March C- of 10N", what, core_cycle - start));
+    expect_reg(A_BIST_RESULT, result, {"BIST_RESULT ", what});
   endtask
 
   task automatic run_bist();
     logic [31:0] drop0;
     logic [31:0] drop1;
     logic [31:0] data;
+    logic [31:0] out0;
     load_cases("bist", 1'b1);
     apply_setup();
     ahb_write(A_IRQ_EN, IRQ_BIST);
@@ -2018,6 +2178,33 @@ module hawfinch_tb;
     wait_bist("before power-down");
     check_power_down("power-down after BIST");
 
+    // Under in-window traffic alone, any word that BIST writes and the filter
+    // reads as an event would be counted in CNT_OUT.
+    start_acq(MODE_ACQ | LOOP | WIN_AUTO, "power-up for BIST under in-window traffic");
+    start_traffic(1, 100, 12, 12);
+    wait_core(1500);
+    ahb_read(A_CNT_OUT, out0);
+    bist_start("under in-window traffic");
+    wait_bist("under in-window traffic");
+    stop_traffic();
+    wait_core(700);
+    expect_reg(A_CNT_OUT, out0, "CNT_OUT after BIST under in-window traffic");
+
+    // In test mode SRAM read data is gated to 0 where it enters a register, so
+    // every bank and the FIFO must fail. Both resets and the clamp are then
+    // taken from their pins, which hold the same levels here.
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    bist_start("in test mode");
+    wait_bist("in test mode", 1'b0, FIFO_FAIL | ((32'h1 << num_all) - 1));
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    check_irq_done(IRQ_BIST, "BIST in test mode");
+    bist_start("after test mode");
+    wait_bist("after test mode");
+    ahb_write(A_CTRL, LOOP | WIN_AUTO);
+    check_power_down("power-down after BIST in test mode");
+
     // every event offered, including those in the FIFO when BIST started
     check_accounting("bist");
   endtask
@@ -2062,6 +2249,61 @@ module hawfinch_tb;
     if (drop == 0) fail("no FIFO overflow in the saturation dwell");
     expect_masked(A_IRQ, IRQ_DROP | IRQ_DWELL, IRQ_DROP | IRQ_DWELL, "after the saturation dwell");
     check_accounting("edges");
+    track_saturation();
+  endtask
+
+  // One tracking frame with 5000 events on window pixel 63 and 65536 on pixel
+  // 0, one more than its count holds, so that it must stop at 65535. Both go at
+  // a rate the filter keeps up with, and nothing is dropped. The first frame
+  // runs at 256 cycles, and the long one is written just after it closes.
+  localparam int TRK_SAT_FRAME = 205_000;
+  localparam int TRK_SAT_FLOOD = 65_536;
+  localparam int TRK_SAT_SIDE = 5000;
+
+  task automatic track_saturation();
+    logic [31:0] drop;
+    longint weight;
+    int centre;
+    note("tracking saturation frame");
+    ahb_write(A_CNT_CLEAR, 32'h0);
+    ahb_read(A_RO_DROP, drop);
+    offered_base = offered;
+    drop_base = drop;
+    ahb_write(A_TRK_BKG, 32'h0);
+    ahb_write(A_TRK_FRAME, 32'd256);
+    ahb_write(A_WIN, 32'h0C0C);
+    @(negedge clk_core);
+    frames_used = frame_count;
+    ahb_write(A_CTRL, MODE_TRACK);
+    check_power_down("tracking entry for the saturation frame");
+    wait_frame(exp_trk_frame + 4000, "first frame before the saturation frame");
+    ahb_write(A_TRK_FRAME, 32'(TRK_SAT_FRAME));
+
+    // send the side pixel, then the flood
+    for (int i = 0; i < TRK_SAT_SIDE; i++) begin
+      traffic_tag = traffic_tag + 22'd13;
+      drive_event(event_word(12 + 7, 12 + 7, traffic_tag));
+      drive_idle();
+    end
+    for (int i = 0; i < TRK_SAT_FLOOD; i++) begin
+      traffic_tag = traffic_tag + 22'd7;
+      drive_event(event_word(12, 12, traffic_tag));
+      drive_idle();
+    end
+    @(negedge clk_core);
+    if (frame_count != frames_used || int'(core_cycle - frame_cycle) > TRK_SAT_FRAME - 2000)
+      fail("the saturation frame closed before its events had passed");
+
+    // centroid of 65535 at (0, 0) and the side count at (7, 7)
+    wait_frame(TRK_SAT_FRAME + 64, "saturation frame");
+    wait_core(LATENCY_MAX + 22);
+    weight = 65535 + TRK_SAT_SIDE;
+    centre = int'((256 * 7 * longint'(TRK_SAT_SIDE)) / weight);
+    expect_reg(A_CENTROID, {5'd0, 11'(centre), 5'd0, 11'(centre)}, "saturation frame");
+    if (stat_lock !== 1'b1) fail("stat_lock low after the saturation frame");
+    ahb_write(A_CTRL, 32'h0);
+    check_accounting("tracking saturation");
+    expect_reg(A_RO_DROP, drop, "RO_DROP after the saturation frame");
   endtask
 
   // ---------------------------------------------------------------------
@@ -2078,120 +2320,226 @@ module hawfinch_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // runs dwell_cut and commit_mid
+
+  task automatic run_dwell_case(input string name);
+    load_cases(name, 1'b1);
+    start_dwells(LOOP | WIN_AUTO, name);
+    run_dwells(0, seg_count - 1, -1);
+    close_dwells(seg_count - 1);
+    ahb_write(A_CTRL, MODE_ACQ | LOOP | WIN_AUTO);
+    finish_quiet();
+    check_accounting(name);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run frame_cut
+
+  // A dwell below threshold, frames that lock, then a dwell above threshold,
+  // through whose turnover stat_lock must stay high.
+  task automatic run_frame_cut();
+    load_cases("frame_cut", 1'b1);
+    start_dwells(LOOP | WIN_AUTO, "frame_cut");
+    run_dwells(0, 0, -1);
+    ahb_write(A_CTRL, MODE_ACQ | LOOP | WIN_AUTO);
+    finish_turnover(0);
+
+    // tracking
+    ahb_write(A_CTRL, MODE_TRACK | LOOP | WIN_AUTO);
+    check_power_down("tracking entry");
+    run_frames(1, seg_count - 2);
+
+    // back to acquisition
+    start_acq(MODE_ACQ | RUN | LOOP | WIN_AUTO, "power-up from tracking");
+    run_dwells(seg_count - 1, seg_count - 1, -1);
+    close_dwells(seg_count - 1);
+    ahb_write(A_CTRL, MODE_ACQ | LOOP | WIN_AUTO);
+    finish_quiet();
+    check_accounting("frame_cut");
+  endtask
+
+  // ---------------------------------------------------------------------
   // main
 
-  // Each run lives in its own process, which keeps each generated C++
+  // Each test lives in its own process, which keeps each generated C++
   // function small enough to compile in reasonable time. The flags start
   // known because gate simulation fills uninitialised variables at random.
   logic run_go = 1'b0;
   logic run_done = 1'b0;
+  string test_list [$];
+
+  // split +test=a+b into the tests that one run takes in turn
+  task automatic parse_tests(input string arg);
+    int from;
+    from = 0;
+    for (int i = 0; i <= arg.len(); i++) begin
+      if (i == arg.len() || arg[i] == "+") begin
+        test_list.push_back(arg.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endtask
 
   initial begin
+    string arg;
     $timeformat(-9, 1, " ns", 12);
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", arg)) arg = "workload";
     trace_bus = $test$plusargs("trace_bus");
-    init_bench();
-    note($sformatf("start, clk_core period %.3f ns, NUM_HYP %0d", period_core, num_hyp));
-    reset_all();
-    note("out of reset");
-    if (!(test_name inside {"workload", "dwell", "track", "power", "reset_ro", "reset_core", "reset_ahb",
-                            "ahb", "bist", "edges", "hypotheses"}))
-      fail($sformatf("unknown test %s", test_name));
-    run_go = 1'b1;
-    wait (run_done === 1'b1);
-    if (!failed) begin
-      note($sformatf("done after %0d core cycles, largest wait count %0d", core_cycle, max_waits));
-      $display("BENCH PASS");
+    parse_tests(arg);
+    foreach (test_list[i]) begin
+      test_name = test_list[i];
+      if (!(test_name inside {"workload", "dwell", "track", "power", "reset_ro", "reset_core", "reset_ahb",
+                              "ahb", "bist", "edges", "hypotheses", "dwell_cut", "frame_cut", "commit_mid"}))
+        fail($sformatf("unknown test %s", test_name));
     end
+
+    // every test from its own reset, with the partitions' supply off
+    foreach (test_list[i]) begin
+      test_name = test_list[i];
+      if (i > 0) begin
+        core_rst_n = 1'b0;
+        ro_rst_n = 1'b0;
+        hresetn = 1'b0;
+        wait (pwr_acq_good === 1'b0);
+      end
+      init_bench();
+      note($sformatf("start, clk_core period %.3f ns, NUM_HYP %0d", period_core, num_hyp));
+      reset_all();
+      note("out of reset");
+      run_done = 1'b0;
+      run_go = 1'b1;
+      wait (run_done === 1'b1);
+      run_go = 1'b0;
+      note($sformatf("done after %0d core cycles, largest wait count %0d", core_cycle, max_waits));
+    end
+    if (!failed) $display("BENCH PASS");
     $finish;
   end
 
-  initial begin
+  initial forever begin
     wait (run_go === 1'b1);
     if (test_name == "workload") begin
       run_workload();
       run_done = 1'b1;
     end
+    wait (run_go === 1'b0);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go === 1'b1);
     if (test_name == "dwell") begin
       run_dwell_test();
       run_done = 1'b1;
     end
+    wait (run_go === 1'b0);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go === 1'b1);
     if (test_name == "track") begin
       run_track();
       run_done = 1'b1;
     end
+    wait (run_go === 1'b0);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go === 1'b1);
     if (test_name == "power") begin
       run_power();
       run_done = 1'b1;
     end
+    wait (run_go === 1'b0);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go === 1'b1);
     if (test_name == "reset_ro") begin
       run_reset_ro();
       run_done = 1'b1;
     end
+    wait (run_go === 1'b0);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go === 1'b1);
     if (test_name == "reset_core") begin
       run_reset_core();
       run_done = 1'b1;
     end
+    wait (run_go === 1'b0);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go === 1'b1);
     if (test_name == "reset_ahb") begin
       run_reset_ahb();
       run_done = 1'b1;
     end
+    wait (run_go === 1'b0);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go === 1'b1);
     if (test_name == "ahb") begin
       run_ahb();
       run_done = 1'b1;
     end
+    wait (run_go === 1'b0);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go === 1'b1);
     if (test_name == "bist") begin
       run_bist();
       run_done = 1'b1;
     end
+    wait (run_go === 1'b0);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go === 1'b1);
     if (test_name == "edges") begin
       run_edges();
       run_done = 1'b1;
     end
+    wait (run_go === 1'b0);
   end
 
-  initial begin
+  initial forever begin
     wait (run_go === 1'b1);
     if (test_name == "hypotheses") begin
       run_hypotheses();
       run_done = 1'b1;
     end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "dwell_cut") begin
+      run_dwell_case("dwell_cut");
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "frame_cut") begin
+      run_frame_cut();
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "commit_mid") begin
+      run_dwell_case("commit_mid");
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
   end
 
 endmodule
