@@ -62,3 +62,9 @@ reason = "periods, reciprocals and the threshold are at most 22 bits wide, so th
 what = "constant_output"
 names = ["res_hyp[1]", "bist_fail[2]", "bist_fail[3]"]
 reason = "with NUM_HYP = 2 the partition has hypotheses 0 and 1 and two banks, and the ports keep the width of the interface"
+
+# Planted faults
+[[fault]]
+name = "lane_carry_stuck"
+patch = "tests/cases/fault_carry_stuck.patch"
+fails = "bench:run/test=bist"

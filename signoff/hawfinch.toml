@@ -131,3 +131,15 @@ scheme = "static"
 from = ["u_fold*.res_hyp[1]"]
 to = ["u_fold_if.report_hyp"]
 reason = "with NUM_HYP = 2 each partition ties res_hyp[1] to 0, so its view has no timing arc and the pin never changes"
+
+# Planted faults. A clamp held open changes nothing in two-state simulation,
+# where a switched-off partition sits in reset, so the four-state power cycle
+# on the final netlists must catch it. The layout is not rebuilt, so the
+# build step holds the same clamps open in the final netlist.
+[[fault]]
+name = "clamp_held_open"
+patch = "tests/cases/fault_clamp_open.patch"
+build = "python3 scripts/fault_clamp_open.py build/hawfinch/results/6_final.v"
+command = "make four-state"
+says = "unknowns reached"
+needs = ["build/hawfinch/results/6_final.v", "build/fold_part/results/6_final.v"]
