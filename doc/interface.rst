@@ -216,7 +216,13 @@ then ``y``, in signed arithmetic:
 one cycle in which they change. With ``CTRL.WIN_AUTO`` also set, the window
 origin then moves by one pixel on each axis where ``e >= 256`` (plus one, if
 the origin is below 24) or ``e <= -256`` (minus one, if it is above 0). The
-integrators ``i`` are cleared by reset and by a write of ``GAIN``.
+integrators ``i`` are cleared by reset and by a write of ``GAIN``. A write of
+``GAIN`` while a loop step runs clears them at once, and the steering word of
+that step can then combine old and new gains, so it is not specified. With
+``CTRL.WIN_AUTO`` set, each loop step stores an origin that it computed one
+cycle earlier from the origin held then, moved or not. A write of ``WIN``
+that takes effect in that cycle is therefore lost, and one in the cycle of
+the store wins.
 
 Tracking
 --------
@@ -288,7 +294,12 @@ completes with its turnover. A committed configuration is copied to the
 partitions in the first turnover after ``CFG_COMMIT`` is written, after the
 clear pass and before the next dwell opens, so every dwell runs with one
 complete set. The copy takes ``2 * NUM_HYP + 2`` cycles and lengthens that
-turnover by as much.
+turnover by as much. A set committed while ``stat_acq_on`` is high and no
+dwell or turnover runs waits for the turnover of the next dwell, so that
+dwell still runs with the set copied before. A ``CFG_COMMIT`` written while
+a copy runs makes the copy send the whole set again, which lengthens the
+turnover by another ``2 * NUM_HYP + 1`` cycles. A commit in the last cycle
+of the copy is copied in the following turnover instead.
 
 Memory BIST
 -----------
@@ -312,6 +323,12 @@ and reads the results back through the BIST port. It reports ``bist_fail``
 per bank. A partition that has not raised ``bist_done`` within 16384 cycles
 is reported as not run. After BIST both FIFO pointers restart and every bank
 is cleared, and ``BIST.DONE`` is set.
+
+A write of ``CTRL.RUN`` while BIST runs is kept, and the first dwell opens
+once ``BIST.DONE`` is set. If power-good is lost while BIST runs, the FIFO
+test goes on, a partition that has not reported is reported as not run at
+the 16384-cycle time-out, the bank clear is left to the next power-up, and
+``BIST.DONE`` is set.
 
 Ports of the top
 ----------------
@@ -388,7 +405,7 @@ read-only registers are ignored with OKAY. ``ID`` lives in the ``hclk``
 domain and answers with no wait state. Every other register lives in the core
 domain and is reached through the bridge, which adds wait states (at most 16
 ``hclk`` cycles). When an AHB write and the core logic change one register in
-the same core cycle, the AHB write wins.
+the same core cycle, the AHB write wins. Write-only registers read 0.
 
 .. list-table::
    :header-rows: 1
@@ -536,9 +553,10 @@ the same core cycle, the AHB write wins.
      - [20:0] reciprocal of hypothesis ``h``
 
 ``PERIOD``, ``RECIP`` and ``THRESHOLD`` are a shadow set. Writing them
-changes nothing in the partitions. A write of ``CFG_COMMIT`` makes the shadow
-set the committed set and sets ``STATUS.CFG_PENDING`` until it has been
-copied. Hypothesis ``h`` belongs to partition ``floor(h / NUM_HYP)``.
+changes nothing in the partitions, and a read returns the shadow value. A
+write of ``CFG_COMMIT`` makes the shadow set the committed set and sets
+``STATUS.CFG_PENDING`` until it has been copied. Hypothesis ``h`` belongs to
+partition ``floor(h / NUM_HYP)``.
 
 ``RO_DROP`` counts in the ``clk_ro`` domain and is read through a Gray-coded
 ``sync_2ff``, so a read can lag the count by three ``clk_core`` cycles.
@@ -546,6 +564,9 @@ copied. Hypothesis ``h`` belongs to partition ``floor(h / NUM_HYP)``.
 
 Interrupt and status details:
 
+* An interrupt event in the same core cycle as a write of 1 to its ``IRQ``
+  bit is lost, because the write wins. A write of 0 leaves the bit as the
+  event sets it.
 * ``IRQ.DWELL_DONE`` is set when a turnover ends, with or without a result
   above threshold, and not when a turnover is aborted.
 * ``IRQ.FRAME_DONE`` is set when a tracking frame's centroid and loop step
@@ -556,6 +577,31 @@ Interrupt and status details:
 * A write of ``BIST.START`` while BIST runs sets ``BIST.REFUSED`` and the
   running test goes on. Power-down to mode 0 waits for BIST like tracking
   entry does.
+
+Known deviations
+~~~~~~~~~~~~~~~~
+
+The frozen RTL differs from this document in the cases below. They were
+found by reading the RTL against the document and have no bench run yet, so
+treat them as open defects, not as specified behaviour.
+
+* ``STATUS.CFG_PENDING`` clears when the copy to the partitions starts, not
+  when it ends.
+* A ``CFG_COMMIT`` written during the copy that follows power-up is not sent
+  again at the end of that copy, so the first dwell can run with a mix of the
+  old and the new set.
+* A write of ``CTRL`` in the same core cycle as a power-good loss or a
+  time-out leaves ``STATUS.PWR_ERR`` set, and the sequencer tries again
+  without a further write of ``CTRL``.
+* A write of ``BIST.START`` in the cycle in which BIST ends sets both
+  ``BIST.DONE`` and ``BIST.REFUSED``.
+* If ``CTRL`` leaves tracking within about ten cycles after ``stat_frame``,
+  the centroid unit waits for rows that do not come, and the rows of the
+  next dwell or frame complete it with one wrong centroid and steering word.
+* The bank clear that ends BIST is a one-cycle request that the dwell
+  sequencer takes only when idle. If power-good is lost during BIST and
+  software powers up again before the BIST time-out, the request can meet
+  the power-up copy and be lost, and BIST then stays busy until core reset.
 
 Ports of the partition
 ----------------------
