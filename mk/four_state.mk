@@ -34,8 +34,11 @@ FOUR_STATE_CATCH_clear_skipped := clear pass left [1-9][0-9]* of
 four-state four-state-fails $(FOUR_STATE_TARGETS) $(addsuffix -fails,$(FOUR_STATE_TARGETS)) \
   four-state-clocks-fails bist-netlist bist-netlist-fails: SHELL := /bin/bash
 
-# Wrapped netlists, power-off model and checks
-$(FOUR_STATE_WORK)/fs_top.vh: $(HAWFINCH_NETLIST) $(FOLD_PART_NETLIST) scripts/four_state_prep.py \
+# Wrapped netlists, power-off model and checks. The files are one grouped target, so that a work
+# folder that lacks any of them (a copy that leaves out large built files) writes them all again.
+FOUR_STATE_PREP := $(addprefix $(FOUR_STATE_WORK)/,fs_top.vh fs_partitions.vh fs_clamps.vh fs_srams.vh \
+  fs_cells.v hawfinch.v fold_part.v)
+$(FOUR_STATE_PREP) &: $(HAWFINCH_NETLIST) $(FOLD_PART_NETLIST) scripts/four_state_prep.py \
   tests/cases/four_state_unreset.txt
 	python3 scripts/four_state_prep.py --top $(HAWFINCH_NETLIST) --part $(FOLD_PART_NETLIST) \
 	  --kit $(FOUR_STATE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -46,7 +49,7 @@ $(FOUR_STATE_WORK)/expect.hex: scripts/four_state_expect.py model/hawfinch_model
 	python3 scripts/four_state_expect.py --out $@
 
 # Icarus does not support some of the kit's specify paths, and its notes on them stay in the log
-$(FOUR_STATE_WORK)/four_state.vvp: $(FOUR_STATE_WORK)/fs_top.vh tests/netlist/four_state_tb.sv
+$(FOUR_STATE_WORK)/four_state.vvp: $(FOUR_STATE_PREP) tests/netlist/four_state_tb.sv
 	@echo "four-state: compiling, messages in $(FOUR_STATE_WORK)/compile.log"
 	iverilog -g2012 -DFUNCTIONAL -o $@ -s four_state_tb -I $(FOUR_STATE_WORK) tests/netlist/four_state_tb.sv \
 	  $(addprefix $(FOUR_STATE_WORK)/, fs_cells.v hawfinch.v fold_part.v) $(FOUR_STATE_MODELS) \
