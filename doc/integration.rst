@@ -69,14 +69,14 @@ pin onto its routing track and is the reference for exact positions.
      - x = 250.1, 750.4, 1250.7, 1751.0, 2251.2
 
 Each supply tap is a 30 x 30 um square of TopMetal2 at the edge, and the
-positions given are its centre as the grid script laid it in top run 10.
+positions given are its centre as the grid script laid it in top run 11.
 ``clk_core`` enters through the channel between the two southern partitions,
 so that the root of its tree lies at the centre of its sinks.
 
 A keep-out of 200 x 200 um fills the south-east corner (x = 2503.36 to
 2703.36 um, y = 0 to 200 um). It is reserved for the VDD_ACQ supply clamp.
-``make targets-layout`` found no instance, pin or wire in it on the run 10
-database (top run 10).
+``make targets-layout`` found no instance, pin or wire in it on the run 11
+database (top run 11).
 
 Supplies
 --------
@@ -108,7 +108,7 @@ TopMetal2 trunks in the east band and the channels, and on TopMetal2 straps
 over the partitions. The grid was designed for five sources a net, and the
 IR figures below assume them.
 
-On the sign-off workload the block draws 112.33 mW (top run 10). That
+On the sign-off workload the block draws 113.91 mW (top run 11). That
 figure counts each partition at 20.73 mW, the power of the partition's
 sign-off (partition run 11).
 
@@ -142,28 +142,29 @@ your grid up to them.
      - Run
    * - Top
      - VSS
-     - 4.09 mV (0.34%)
+     - 6.16 mV (0.51%)
      - 14.4 mV (1.2%)
-     - top run 10
+     - top run 11
    * - Top
      - VDD
-     - 3.41 mV (0.28%)
+     - 6.47 mV (0.54%)
      - 14.4 mV (1.2%)
-     - top run 10
+     - top run 11
    * - Top
      - VDD_ACQ
      - 2.57 mV (0.21%)
      - 14.4 mV (1.2%)
-     - top run 10
+     - top run 11
    * - Partition
-     - VDD_ACQ and VSS
-     - 0.046% (0.55 mV)
+     - VSS
+     - 0.548 mV (0.046%)
      - 4.8 mV (0.4%)
-     - partition run 10
-
-Partition run 10 passes the check on both nets and records the single
-figure 0.046%, which partition runs 07 and 09 give for VDD_ACQ. Partition
-run 11 passed the check again without restating the figure.
+     - partition run 11
+   * - Partition
+     - VDD_ACQ
+     - 0.453 mV (0.038%)
+     - 4.8 mV (0.4%)
+     - partition run 11
 
 Power sequence
 --------------
@@ -484,9 +485,17 @@ When you use the files, note the following:
 Open items
 ----------
 
-The top's timing sign-off is being rerun. Its final setup and hold figures
-will be entered here.
+Both levels pass their sign-off: the partition in its full run of
+partition run 11, and the top in its full run of top run 11 (setup
++0.023 ns at slow, hold +0.067 ns at fast). Release 1.0, which needs one
+``make signoff`` from a clean checkout, has not been made.
 
-* The LEF does not yet leave the keep-out open for the VDD_ACQ supply clamp.
-* Scan shift and flat timing were not run on the run 10 netlists (top
-  run 10).
+* The LEF blocks every layer over the whole outline, the south-east
+  keep-out included, so the VDD_ACQ supply clamp cannot yet be placed there
+  against this view.
+* The partition's Liberty views are optimistic at its inputs by up to
+  0.244 ns at setup, and by 0.385 ns on ``rst_n`` (``make boundary-compare``
+  on top run 11). Use flat timing, or keep that margin, where a path enters a
+  partition.
+* The frozen RTL differs from the interface document in the cases listed
+  under Known deviations there.

@@ -74,3 +74,21 @@ Figures
 
 Setup slack +0.044 ns at slow, hold +0.101 ns at fast, every mode; power on
 the workload 20.7 mW; cell area 437,370 um2; 27,832 cells from synthesis.
+
+Sign-off with the full bench
+----------------------------
+
+The same database was signed off again from a checkout of ``af58b2f``, with
+the bench runs ``dwell_cut``, ``frame_cut`` and ``commit_mid`` and the planted
+carry fault (``signoff run signoff/fold_part.toml -j 4 --record``):
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 1769 s
+   PASS  mutants      2 of 2 items passed, 2799 s
+   PASS  faults       1 of 1 items passed, 172 s
+   SIGNOFF PASS fold_part: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Coverage is 99.57% of lines and 96.67% of branches, the default mutant draw
+catches 26 of 30 and 15 of 20, and IR drop is 0.548 mV on VSS and 0.453 mV on
+VDD_ACQ. Every other figure equals the one above.

@@ -8,68 +8,74 @@ two-axis steering word keeps it in an 8x8 pixel window. The always-on top
 `hawfinch` (VDD) contains four copies of the fold partition `fold_part` on the
 switchable rail VDD_ACQ, which is turned off once the terminal tracks.
 
-![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 10)](doc/images/hawfinch_route.png)
+![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 11)](doc/images/hawfinch_route.png)
 
-The design is **not signed off**. The partition passes its sign-off
-(`SIGNOFF PASS`, run 10's partition run). The top (run 10, flow `f089b01`,
-RTL `8047d92`) passes DRC, LVS, IR, clocks, electrical and every function
-check, and misses setup by 0.417 ns on ten endpoints of the configuration
-copy and hold by 7 ps at `scan_in[0]`; both stand in `signoff/pending`. The
-figures below name the run that made each; the records are in `runs/`.
+Both levels pass their sign-off. The partition gives `SIGNOFF PASS` in its
+full run from `af58b2f` (partition run 11's database), and the top gives
+`SIGNOFF PASS` in its full run from `e8d1f76` on top run 11 (flow
+`2b88a1c`, RTL `8047d92`), with `signoff/pending` empty. These are separate
+runs on databases built from committed files, not one `make signoff` from a
+clean checkout, so release 1.0 has not been made. The figures below name the
+run that made each; the records are in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup **-0.417 ns** (10 endpoints of the configuration copy), hold **-0.007 ns** (`scan_in[0]`) | fold_part run 11, rebuilt in runs 09 and 10; hawfinch run 10 |
-| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period (slack +5.55 ns after routing, from a session on the routed database) | hawfinch run 09 |
-| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels | fold_part run 11, hawfinch run 10 |
-| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 661, 39 | sign-off bench, hawfinch run 10 |
-| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 4.09 mV (0.34%), VDD 3.41 mV, VDD_ACQ 2.57 mV; partition 0.046% | hawfinch run 10, fold_part run 11 |
-| Power | | 112.33 mW at the top, each partition 20.73 mW | hawfinch run 10, fold_part run 11 |
-| Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,236 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, run 09 |
-| DRC and LVS | clean, no waiver | clean at both levels | fold_part run 11, hawfinch runs 09 and 10 |
-| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass on run 10 (two gates at 205.5, within 220); run 09 had two at 243.5 | `make antenna` on runs 09 and 10 |
-| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass on the run 08 netlists; not run on runs 09 and 10 | `make scan-check` |
-| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 09 and run 10 netlists |
-| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs | `make bist-netlist` on the run 09 and run 10 netlists |
-| Function | bench, coverage, mutants, gate simulation | 16 bench runs, coverage, mutants and gate simulation pass at the top | hawfinch run 10; `make ci` on `c9626c8` |
+| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.023 ns, hold +0.067 ns; flat across both levels: setup +0.023 ns, hold +0.067 ns | fold_part run 11; hawfinch run 11 (`make flat-timing`) |
+| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | hawfinch run 11 |
+| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.086 to +0.143 ns of the top's clk_core mean at slow | fold_part run 11, hawfinch run 11 (`make targets-clock`) |
+| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 661, 39 | sign-off bench, hawfinch run 11 |
+| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 6.16 mV (0.51%), VDD 6.47 mV (0.54%), VDD_ACQ 2.57 mV (0.21%); partition VSS 0.548 mV (0.046%), VDD_ACQ 0.453 mV | hawfinch run 11, fold_part run 11 |
+| Power | | 113.91 mW at the top, each partition 20.73 mW | hawfinch run 11, fold_part run 11 |
+| Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, runs 11 |
+| DRC and LVS | clean, no waiver | clean at both levels | fold_part run 11, hawfinch run 11 |
+| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass (two gates at 206.6, within 220) | hawfinch run 11, `make antenna` |
+| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains | `make scan-check` on the run 11 netlists |
+| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 11 netlists |
+| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the run 11 netlists |
+| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level; coverage top 98.4% lines and 96.8% branches, partition 99.6% lines and 96.7% branches; mutants at the default seed: top 28 of 30 and control 17 of 20, partition 26 of 30 and 15 of 20; pass at seeds 2 and 3, fail at seed 1 | hawfinch run 11, fold_part run 11, runs/mutant_seeds.rst |
 
 ## Status
 
 Closed:
 
-- The partition `fold_part` is signed off (runs/fold_part_11_rebuild.rst),
-  and its rebuild in this pass gave the same figures.
-- Top DRC: the grid script lays every strap, tap and TopVia2 array on the
-  5 nm grid with no overlapping arrays and no TopMetal2 wider than 30 um, and
-  the SRAM's halo follows the NWell rule (runs/hawfinch_09_grid_fix.rst).
-- Top port skew: every top scan chain ends on an ungated flop.
-- Global routing clears at the floorplan's Metal3 adjustment of 0.5.
-- The project's own checks: UPF read by OpenROAD in CI (`make upf-check`),
-  the four power sequences and BIST interlocks on the final netlists, flat
-  timing with every net's parasitics whole, the stricter antenna deck, the
-  targets that sign-off does not measure (`make targets-*`), the boundary
-  comparison of the partition's views (`make boundary-compare`) and the
-  hand-off with its manifest (`make handoff`). Each has a twin that must fail.
+- Both levels pass sign-off (runs/fold_part_11_rebuild.rst,
+  runs/hawfinch_11_flow_sdc.rst). The top's setup miss of runs 09 and 10 came
+  from the flow's own constraints: the read pointer's bound came back from
+  the scan swap as a bound on every clk_core path, so the flow's repair
+  ignored clock latency and uncertainty. The flow's SDC now bounds clk_core
+  to clk_ro instead, and every stage's written SDC is checked against
+  synthesis's.
+- Top DRC with no waiver, top port skew, global routing at the floorplan's
+  Metal3 adjustment of 0.5.
+- The project's own checks on the run 11 netlists and databases: scan,
+  the four power sequences and BIST with their twins, flat timing with every
+  net's parasitics whole, the stricter antenna deck, UPF read by OpenROAD
+  (`make upf-check`, `upf-check-final`), the targets that sign-off does not
+  measure (`make targets-*`), the boundary comparison of the partition's
+  views and the hand-off with its manifest (`make handoff`). Each has a twin
+  that must fail.
 - **RTL freeze** is declared at commit `8047d92`.
 
 Open:
 
-- Top setup: ten `cfg_stage_word` endpoints miss by up to 0.417 ns at slow
-  (run 10). The copy index is clocked behind the sequencer's clock gate,
-  about 0.4 ns late, and drives the decoders of all the word multiplexers.
-  The flow's repair, on the flow SDC, saw the path as met; sign-off did not.
-- Top hold: 7 ps at `scan_in[0]` to the first flop of chain 0 (run 10).
-- `levels` failed in run 10 only because the partition's full run ended
-  after the top's; a top run after a passing partition run is needed.
-- Bench runs that lower `TRK_FRAME` or `DWELL_LEN` mid-frame or mid-dwell, a
-  mid-dwell `CFG_COMMIT`, mutant seeds 1 to 3 and the planted faults are
-  being written and are not in this commit.
-- Scan shift and flat timing were not run on the run 10 netlists.
-- Partition views are optimistic at the partition's inputs by up to 0.36 ns
-  at setup, because derates do not reach inside a Liberty view
-  (`make boundary-compare` on run 09); the flat boundary slacks are positive.
+- Release 1.0: it needs one `make signoff` from a clean checkout (about five
+  hours) before `signoff run --release` at both levels, and neither was run.
+- Mutant draw at seed 1 stays below the bar at both levels (top 23 of 30,
+  partition 24 of 30); the survivors and their reasons are in
+  runs/mutant_seeds.rst.
+- After detailed routing and before repair the top starts about 1.1 ns
+  short, mainly at the FIFO SRAM's inputs and the band's multiplexer nets;
+  one repair round closes it.
+- The frozen RTL differs from the interface document in six cases listed
+  under Known deviations in doc/interface.rst.
+- Partition views are optimistic at the partition's inputs by up to 0.244 ns
+  at setup (0.385 ns on `rst_n`), because derates do not reach inside a
+  Liberty view (`make boundary-compare` on run 11); the flat slacks are
+  positive.
+- The LEF of the top blocks the south-east keep-out, which is reserved for
+  the VDD_ACQ supply clamp.
 - The four-state runs model power-off as unknown state and outputs, with no
   supply simulation.
 
@@ -97,7 +103,7 @@ Other targets:
 | `make fold_part-route-clock`, `hawfinch-route-clock` | insertion delay and skew at the registers and port registers, each corner |
 | `make scan-check`, `four-state`, `bist-netlist`, `flat-timing` | the project's own checks on the final netlists; each has a `-fails` twin that must catch a bad input |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels in `build/handoff` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's own checks (the runs behind the figures took about four and a half hours in all) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's own checks (the runs behind the figures took about five hours in all) |
 
 Results land in `build/` (a folder of its own, never committed).
 
