@@ -487,7 +487,8 @@ Open items
 
 Both levels pass their sign-off: the partition in its full run of
 partition run 11, and the top in its full run of top run 11 (setup
-+0.023 ns at slow, hold +0.067 ns at fast). Release 1.0, which needs one
++0.023 ns at slow, hold +0.067 ns at fast), and ``signoff run --release``
+passes at both levels on those databases. Release 1.0, which also needs one
 ``make signoff`` from a clean checkout, has not been made.
 
 * The LEF blocks every layer over the whole outline, the south-east

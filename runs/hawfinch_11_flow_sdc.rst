@@ -110,3 +110,18 @@ to 3.380 ns at slow, skew 0.723 ns over the registers of both levels, and
 every partition's port registers within -0.086 to +0.143 ns of the top's
 mean) and handoff-files all
 pass.
+
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release`` at both levels on the same
+databases, from a checkout of ``e8d1f76``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hawfinch: 32 passed; not applicable: frozen, rebuilt
+   SIGNOFF PASS fold_part: 31 passed; not applicable: frozen, rebuilt, levels
+
+Release 1.0 also needs one ``make signoff`` from a clean checkout, which was
+not run, so no release is declared.

@@ -15,7 +15,8 @@ full run from `af58b2f` (partition run 11's database), and the top gives
 `SIGNOFF PASS` in its full run from `e8d1f76` on top run 11 (flow
 `2b88a1c`, RTL `8047d92`), with `signoff/pending` empty. These are separate
 runs on databases built from committed files, not one `make signoff` from a
-clean checkout, so release 1.0 has not been made. The figures below name the
+clean checkout, so release 1.0 has not been made. `signoff run --release`
+passes at both levels on the same databases (from `e8d1f76`). The figures below name the
 run that made each; the records are in `runs/`.
 
 ## Targets and results
@@ -61,7 +62,9 @@ Closed:
 Open:
 
 - Release 1.0: it needs one `make signoff` from a clean checkout (about five
-  hours) before `signoff run --release` at both levels, and neither was run.
+  hours) before `signoff run --release` at both levels. The release runs
+  pass on the run 11 databases (top 32 checks, partition 31), but the clean
+  `make signoff` was not run.
 - Mutant draw at seed 1 stays below the bar at both levels (top 23 of 30,
   partition 24 of 30); the survivors and their reasons are in
   runs/mutant_seeds.rst.
