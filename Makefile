@@ -85,22 +85,38 @@ ci:
 
 # Every level from a clean checkout to GDS, then the full sign-off of each and the project's own
 # checks on the final netlists. Every check runs, and the target fails if any of them failed.
+# The partition's sign-off runs beside the top's flow, and the own checks beside the top's
+# sign-off, each with its own cores (8 for a flow, SIGNOFF_JOBS for a sign-off); the checks that
+# read the top sign-off's bench logs run after it. A sign-off's output is in $(BUILD)/signoff/NAME.log.
+SIGNOFF_JOBS ?= 6
 OWN_CHECKS := fold_part-route-clock hawfinch-route-clock scan-trace scan-check scan-check-fails \
   four-state-turnover four-state-turnover-fails four-state-track four-state-track-fails \
   four-state-dwell four-state-dwell-fails four-state-timeout four-state-timeout-fails \
   four-state-clocks-fails bist-netlist bist-netlist-fails flat-timing flat-timing-fails \
   antenna antenna-fails upf-check-final upf-check-fails targets-floorplan targets-layout \
-  targets-layout-fails targets-clock targets-clock-fails targets-bench targets-bench-fails \
-  boundary-compare handoff-files handoff-files-fails
+  targets-layout-fails targets-clock targets-clock-fails boundary-compare handoff-files \
+  handoff-files-fails
+OWN_CHECKS_AFTER_SIGNOFF := targets-bench targets-bench-fails
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1) \
+  > $(BUILD)/signoff/$(1).log 2>&1
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory fold_part-gds
 	$(MAKE) --no-print-directory fold_part-views
-	$(MAKE) --no-print-directory hawfinch-gds hawfinch-views
+	mkdir -p $(BUILD)/signoff
 	failed=""; \
-	signoff run signoff/fold_part.toml --out $(BUILD)/signoff/fold_part || failed="$$failed fold_part"; \
-	signoff run signoff/hawfinch.toml --out $(BUILD)/signoff/hawfinch || failed="$$failed hawfinch"; \
+	echo "signoff: fold_part sign-off beside the top's flow, output in $(BUILD)/signoff/fold_part.log"; \
+	( $(call signoff_run,fold_part) ) & part=$$!; \
+	$(MAKE) --no-print-directory hawfinch-gds hawfinch-views || failed="$$failed hawfinch-gds"; \
+	wait $$part || failed="$$failed fold_part"; \
+	tail -n 3 $(BUILD)/signoff/fold_part.log; \
+	case "$$failed" in *hawfinch-gds*) echo "signoff: FAIL in$$failed, and the top has no layout to judge"; exit 1;; esac; \
+	echo "signoff: hawfinch sign-off beside the own checks, output in $(BUILD)/signoff/hawfinch.log"; \
+	( $(call signoff_run,hawfinch) ) & top=$$!; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	wait $$top || failed="$$failed hawfinch"; \
+	tail -n 3 $(BUILD)/signoff/hawfinch.log; \
+	for check in $(OWN_CHECKS_AFTER_SIGNOFF); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: no run or check failed; each sign-off verdict is in its log"

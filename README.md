@@ -106,7 +106,7 @@ Other targets:
 | `make fold_part-route-clock`, `hawfinch-route-clock` | insertion delay and skew at the registers and port registers, each corner |
 | `make scan-check`, `four-state`, `bist-netlist`, `flat-timing` | the project's own checks on the final netlists; each has a `-fails` twin that must catch a bad input |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels in `build/handoff` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's own checks (the runs behind the figures took about five hours in all) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the project's own checks; the partition's sign-off runs beside the top's flow and the own checks beside the top's sign-off, each sign-off's output in `build/signoff/NAME.log` |
 
 Results land in `build/` (a folder of its own, never committed).
 
