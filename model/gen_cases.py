@@ -754,11 +754,13 @@ def gen_edges(num_hyp):
     # empty dwells of the minimum length
     block.dwell_end()
 
-    # one bank word past 65535, the flood in lane 3 and its neighbours in lanes 0 to 2
+    # One bank word past 65535, the flood in lane 3 and its neighbours in lanes 0
+    # to 2. The flood lands in lane 3 of hypothesis 1 as well, and a few events
+    # on a second pixel lift that slot sum past 16 bits, so that hypothesis 1 wins.
     tag += 5_000
     row = block.win_y + 2
     col = block.win_x + 5
-    while slot_probe(block, 0, tag % TIME_MOD) % 4 != 3:
+    while slot_probe(block, 0, tag % TIME_MOD) % 4 != 3 or slot_probe(block, 1, tag % TIME_MOD) % 4 != 3:
         tag += 1
     scheduled = []
     for lane in range(3):
@@ -770,14 +772,25 @@ def gen_edges(num_hyp):
     scheduled.append((0, flood_word, SAT_FLOOD))
     for _ in range(65_600):
         block.fold(flood_word)
+    flood_slot = slot_probe(block, 1, tag % TIME_MOD)
+    step = 1
+    while (slot_probe(block, 1, (tag + step) % TIME_MOD) != flood_slot
+           or slot_probe(block, 0, (tag + step) % TIME_MOD) == slot_probe(block, 0, tag % TIME_MOD)):
+        step += 1
+    lift_word = event_word(row + 1, col, tag + step)
+    scheduled.append((SAT_LIFT_GAP, lift_word, 1))
+    scheduled.append((3, lift_word, SAT_LIFT - 1))
+    for _ in range(SAT_LIFT):
+        block.fold(lift_word)
     result = block.dwell_end()
-    assert result.best == 0 and result.peaks[0] == 65535, (result.best, result.peaks)
-    assert result.totals[0] == 65535 + 6, result.totals[0]
+    assert result.best == 1 and result.peaks[1] == 65535 + SAT_LIFT, (result.best, result.peaks)
+    assert result.slots[1] % 4 == 3, result.slots[1]
+    assert result.sums[1][result.slots[1]] >= 1 << 16, result.sums[1]
     case.add_events(3, scheduled)
     flags = FLAG_RESULT | FLAG_AT_LEAST | (FLAG_LOCK if block.lock else 0)
     flags |= FLAG_STEER if result.steered else 0
     case.write(3, REG["DWELL_LEN"], SAT_DWELL_LEN)
-    case.expect_segment(3, block, flags, 65535 + 6)
+    case.expect_segment(3, block, flags, 65535 + 6 + SAT_LIFT)
     case.save()
 
 
@@ -919,8 +932,54 @@ def gen_hypotheses(num_hyp):
     case.write(segment + 1, REG["DWELL_LEN"], length)
     for hyp in range(num_all):
         segment += 1
-        tag = lane_dwell(rng, case, block, segment, hyp, tag, 16, 56, length, 1 if hyp == 0 else 0)
+        writes = 1 if hyp == 0 else 0
+        if hyp == num_all - 1:
+            writes = commit_hyp0(case, segment, EDGE_PERIODS[0])
+        tag = lane_dwell(rng, case, block, segment, hyp, tag, 16, 56, length, writes)
+
+    # hypothesis 0 alone on new periods, each dwell a burst that ties every hypothesis
+    for index, (period, gap) in enumerate(zip(EDGE_PERIODS, EDGE_GAPS)):
+        periods = list(block.periods)
+        periods[0] = period
+        block.set_config(periods)
+        segment += 1
+        writes = 0
+        if index + 1 < len(EDGE_PERIODS):
+            writes = commit_hyp0(case, segment, EDGE_PERIODS[index + 1])
+        tag = tie_dwell(case, block, segment, tag, gap, writes)
     case.save()
+
+
+# Periods of hypothesis 0 and the time step after its first event. With the
+# first, D * R lies within 256 below a multiple of 2^24, so that q only just
+# equals floor(D * 256 / P). With the second, the new phase is odd and phi * R
+# lies within 16 of a slot boundary.
+EDGE_PERIODS = (1808395, 1434359)
+EDGE_GAPS = (7064, 500415)
+TIE_BURST = 64
+
+
+def commit_hyp0(case, segment, period):
+    case.write(segment, period_addr(0), period)
+    case.write(segment, recip_addr(0), recip_word(period))
+    case.write(segment, REG["CFG_COMMIT"], 1)
+    return 3
+
+
+def tie_dwell(case, block, segment, tag, gap, writes):
+    """A reference event, then a burst gap ticks later, which every hypothesis takes in one slot.
+
+    Hypothesis 0 wins the tie, so the report gives the slot of its phase after the step.
+    """
+    first = event_word(block.win_y + 5, block.win_x + 1, tag)
+    burst = event_word(block.win_y + 3, block.win_x + 4, tag + gap)
+    scheduled = [(1, first, 1), (1, burst, TIE_BURST)]
+    budget = send_budget_ro(2048, DWELL_START_NS + writes * WRITE_NS)
+    if 2 * (TIE_BURST + 1) >= budget:
+        raise ValueError("tie dwell too long")
+    result = dwell_segment(case, block, segment, scheduled)
+    assert result.best == 0 and result.peaks[0] == TIE_BURST, (result.best, result.peaks)
+    return (tag + gap + 5_000) % TIME_MOD
 
 
 def lane_dwell(rng, case, block, segment, hyp, tag, burst, beacon, length, writes=0):
@@ -1171,6 +1230,8 @@ LANE_BEACON = 270
 LANE_DWELL_LEN = 4352
 SAT_FLOOD = 96_000
 SAT_DWELL_LEN = 140_000
+SAT_LIFT = 5
+SAT_LIFT_GAP = 1000
 
 
 def main():
