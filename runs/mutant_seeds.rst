@@ -113,9 +113,27 @@ survivor was removed by changing the design or the draw.
        (``clear_done`` inverted in ``fold_open``)
      - not analysed
 
+Seed 1 after the new value cases
+--------------------------------
+
+Commit ``ea0ec46`` adds dwells to the bench's hypotheses and edges runs. Two
+short dwells step hypothesis 0 to the periods 1,808,395 and 1,434,359, whose
+quotient and phase land at the edges of the slot multiplier, and the
+saturation dwell of the edges run lifts a slot sum of hypothesis 1 past 16
+bits. The values were found with a bit-exact Python copy of ``slot_mult``
+outside the project. ``signoff run signoff/fold_part.toml --only
+bench,coverage,mutants --seed 1 -j 2`` then passes with 27 of 30 (24 before)
+and 14 of 20. ``slot_mult.sv:107`` and ``slot_mult.sv:64`` are caught by the
+hypotheses run and ``search.sv:195`` by the edges run. The top at seed 1
+(``--only mutants --seed 1 -j 5``) still fails, with 23 of 30 and 18 of 20,
+because no top-level test was added. From reading, ``loop_ctl.sv:60`` cannot
+change an output: the saturation compare uses only bits 24 and 23 of the
+sum. The mutant was not proved equivalent by a run. ``part_in.sv:67``,
+``fold_if.sv:313``, ``ev_fifo.sv:284`` and the two synchronizer stages were
+not analysed further.
+
 Open
 ----
 
-A bench run with a planted SRAM fault would answer the BIST survivors, and
-a long tracking run with a saturating integrator the loop survivor. Neither
-was written in this pass.
+The bench may not reach inside the design, so it cannot plant an SRAM fault,
+and the BIST survivors stay. Seed 1 at the top stays below the bar.

@@ -10,14 +10,14 @@ switchable rail VDD_ACQ, which is turned off once the terminal tracks.
 
 ![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 11)](doc/images/hawfinch_route.png)
 
-Both levels pass their sign-off. The partition gives `SIGNOFF PASS` in its
-full run from `af58b2f` (partition run 11's database), and the top gives
-`SIGNOFF PASS` in its full run from `e8d1f76` on top run 11 (flow
-`2b88a1c`, RTL `8047d92`), with `signoff/pending` empty. These are separate
-runs on databases built from committed files, not one `make signoff` from a
-clean checkout, so release 1.0 has not been made. `signoff run --release`
-passes at both levels on the same databases (from `e8d1f76`). The figures below name the
-run that made each; the records are in `runs/`.
+Release 1.0 is made. One `make signoff` on a clean clone of `cd6292b` (RTL
+`8047d92`) rebuilt both levels from an empty build folder and gave
+`SIGNOFF PASS` at the partition (31 checks) and at the top (32 checks), with
+every own check passing and `signoff/pending` empty. `signoff run --release`
+then passed at both levels on the same databases. The clean build repeats
+runs 11 of both levels byte for byte in its netlists and databases, so the
+figures below are those of the release (runs/release_1_0.rst). Each names
+the run that made it, and the records are in `runs/`.
 
 ## Targets and results
 
@@ -35,12 +35,14 @@ run that made each; the records are in `runs/`.
 | Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains | `make scan-check` on the run 11 netlists |
 | Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 11 netlists |
 | Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the run 11 netlists |
-| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level; coverage top 98.4% lines and 96.8% branches, partition 99.6% lines and 96.7% branches; mutants at the default seed: top 28 of 30 and control 17 of 20, partition 26 of 30 and 15 of 20; pass at seeds 2 and 3, fail at seed 1 | hawfinch run 11, fold_part run 11, runs/mutant_seeds.rst |
+| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level; coverage top 98.4% lines and 96.8% branches, partition 99.6% lines and 96.7% branches; mutants at the default seed: top 28 of 30 and control 17 of 20, partition 26 of 30 and 15 of 20; pass at seeds 2 and 3; at seed 1 the top fails (23 of 30) and the partition passes (27 of 30) with the bench of `ea0ec46` | hawfinch run 11, fold_part run 11, runs/mutant_seeds.rst |
 
 ## Status
 
 Closed:
 
+- Release 1.0 from a clean checkout of `cd6292b`: `make signoff` and
+  `signoff run --release` pass at both levels (runs/release_1_0.rst).
 - Both levels pass sign-off (runs/fold_part_11_rebuild.rst,
   runs/hawfinch_11_flow_sdc.rst). The top's setup miss of runs 09 and 10 came
   from the flow's own constraints: the read pointer's bound came back from
@@ -61,13 +63,11 @@ Closed:
 
 Open:
 
-- Release 1.0: it needs one `make signoff` from a clean checkout (about five
-  hours) before `signoff run --release` at both levels. The release runs
-  pass on the run 11 databases (top 32 checks, partition 31), but the clean
-  `make signoff` was not run.
-- Mutant draw at seed 1 stays below the bar at both levels (top 23 of 30,
-  partition 24 of 30); the survivors and their reasons are in
-  runs/mutant_seeds.rst.
+- Mutant draw at seed 1 stays below the bar at the top (23 of 30). The
+  partition passes it (27 of 30) with the bench of `ea0ec46`, which came
+  after the release and was run through gate simulation, CI's function
+  checks and seed 1, not through a full sign-off. The survivors and their
+  reasons are in runs/mutant_seeds.rst.
 - After detailed routing and before repair the top starts about 1.1 ns
   short, mainly at the FIFO SRAM's inputs and the band's multiplexer nets;
   one repair round closes it.
