@@ -209,10 +209,13 @@ module hawfinch_tb;
     forever #(period_core / 2.0) clk_core = ~clk_core;
   end
 
+  // clk_ro can be held low, as a sensor that stops its readout clock
+  logic ro_clock_stop = 1'b0;
+
   initial begin
     clk_ro = 1'b0;
     #2.3;
-    forever #5.0 clk_ro = ~clk_ro;
+    forever #5.0 clk_ro = ro_clock_stop ? 1'b0 : ~clk_ro;
   end
 
   initial begin
@@ -1727,6 +1730,25 @@ module hawfinch_tb;
     ahb_write(A_CTRL, MODE_ACQ | LOOP | WIN_AUTO);
     finish_quiet();
     check_accounting("reset_core");
+    ro_reset_stopped();
+  endtask
+
+  // ro_rst_n is asserted asynchronously, so it clears RO_DROP with clk_ro stopped;
+  // the count comes from the events dropped during the core reset above
+  task automatic ro_reset_stopped();
+    logic [31:0] drop;
+    ahb_read(A_RO_DROP, drop);
+    if (drop == '0) fail("no dropped events before the readout reset with clk_ro stopped");
+    @(negedge clk_ro);
+    ro_clock_stop = 1'b1;
+    #20.0 ro_rst_n = 1'b0;
+    note($sformatf("ro_rst_n asserted with clk_ro stopped and RO_DROP %0d", drop));
+    wait_core(20);
+    expect_reg(A_RO_DROP, 32'h0, "RO_DROP in a readout reset with clk_ro stopped");
+    #3.0 ro_rst_n = 1'b1;
+    #20.0 ro_clock_stop = 1'b0;
+    repeat (4) @(posedge clk_ro);
+    expect_reg(A_RO_DROP, 32'h0, "RO_DROP after the readout reset with clk_ro stopped");
   endtask
 
   task automatic run_reset_ahb();
@@ -1771,6 +1793,57 @@ module hawfinch_tb;
     finish_quiet();
     check_accounting("reset_ahb");
     expect_reg(A_RO_DROP, 32'h0, "RO_DROP with no overflow");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run stale_write: a listed miss (signoff/pending), not in the sign-off run list.
+  // A short core reset falls while a write of WIN waits on the core side. The
+  // interface specification says that such an access ends with ERROR, and the
+  // bridge's own note says that the request made before the reset never
+  // executes, so WIN must read its reset value after the reset.
+
+  task automatic run_stale_write();
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    int cases;
+    int misses;
+    logic waiting;
+    real widths [4] = '{2.0, 6.0, 12.0, 30.0};
+    cases = 0;
+    misses = 0;
+    for (int w = 0; w < 4; w++) begin
+      for (int step = 0; step < 24; step++) begin
+        wait_core(20);
+        @(posedge hclk);
+        waiting = 1'b0;
+        fork
+          ahb_raw(1'b1, 1'b1, 3'd2, A_WIN, 32'h0505, rdata, error, waits);
+          begin
+            #(20.0 + 2.0 * step);
+            waiting = own_dphase && !hreadyout && !hresp;
+            core_rst_n = 1'b0;
+            #(widths[w]);
+            core_rst_n = 1'b1;
+          end
+        join
+        wait_core(60);
+        ahb_read(A_WIN, rdata);
+        if (waiting) begin
+          cases++;
+          if (!error || rdata !== 32'h0C0C) begin
+            misses++;
+            note($sformatf("reset of %.1f ns at %.1f ns: write ends with %s, WIN reads %08x",
+                           widths[w], 20.0 + 2.0 * step, error ? "ERROR" : "OKAY", rdata));
+          end
+        end
+        if (rdata !== 32'h0C0C) ahb_write(A_WIN, 32'h0C0C);
+      end
+    end
+    note($sformatf("%0d resets fell while the write waited on the core side", cases));
+    if (cases == 0) fail("no reset fell while the write waited on the core side");
+    if (misses != 0)
+      fail($sformatf("%0d of %0d writes in flight in a core reset ended with OKAY or took effect", misses, cases));
   endtask
 
   // ---------------------------------------------------------------------
@@ -2389,7 +2462,7 @@ module hawfinch_tb;
     foreach (test_list[i]) begin
       test_name = test_list[i];
       if (!(test_name inside {"workload", "dwell", "track", "power", "reset_ro", "reset_core", "reset_ahb",
-                              "ahb", "bist", "edges", "hypotheses", "dwell_cut", "frame_cut", "commit_mid"}))
+                              "ahb", "bist", "edges", "hypotheses", "dwell_cut", "frame_cut", "commit_mid", "stale_write"}))
         fail($sformatf("unknown test %s", test_name));
     end
 
@@ -2528,6 +2601,15 @@ module hawfinch_tb;
     wait (run_go === 1'b1);
     if (test_name == "frame_cut") begin
       run_frame_cut();
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "stale_write") begin
+      run_stale_write();
       run_done = 1'b1;
     end
     wait (run_go === 1'b0);
