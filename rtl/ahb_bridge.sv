@@ -64,6 +64,7 @@ module ahb_bridge
   logic        core_down;
   logic        core_ack;
   logic        request_core;
+  logic        down_seen;
   logic [31:0] core_rdata;
 
   // Decode the address phase
@@ -196,10 +197,20 @@ module ahb_bridge
     .q(request_core)
   );
 
+  // Return the bus side's view of the core's reset, so that the core side
+  // knows when the bus side has seen it
+  sync_2ff u_down_seen_sync (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .d(core_down_h),
+    .q(down_seen)
+  );
+
   // Execute on the core side
-  // After a core reset the bridge stays down while a request is still up.
-  // That request was made before the reset, and the bus side ends it with
-  // ERROR once it sees the core down, so it never executes.
+  // After a core reset the bridge stays down until the bus side has seen it
+  // down and no request is up. A request made before the reset is then ended
+  // with ERROR by the bus side, which drops it in the cycle after it sees the
+  // core down, so it never executes, however short the reset.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_state <= CORE_DOWN;
@@ -214,7 +225,7 @@ module ahb_bridge
       reg_request <= 1'b0;
       case (core_state)
         CORE_DOWN: begin
-          if (!request_core) begin
+          if (down_seen && !request_core) begin
             core_down <= 1'b0;
             core_state <= CORE_IDLE;
           end

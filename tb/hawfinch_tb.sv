@@ -318,6 +318,10 @@ module hawfinch_tb;
   longint req_fall_cycle;
   longint good_rise_cycle;
 
+  // a core reset shorter than a clk_core cycle, which the edge samples below miss
+  logic core_reset_pulse = 1'b0;
+  always @(negedge core_rst_n) core_reset_pulse = 1'b1;
+
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
 
@@ -327,8 +331,9 @@ module hawfinch_tb;
       fail("unknown value on a clk_core output");
 
     // status outputs are 0 in reset
-    if (!core_rst_n) core_reset_cycles = core_reset_cycles + 1;
+    if (!core_rst_n || core_reset_pulse) core_reset_cycles = core_reset_cycles + 1;
     else core_reset_cycles = 0;
+    core_reset_pulse = 1'b0;
     if (core_reset_cycles >= 2 &&
         {steer_valid, steer_x, steer_y, stat_dwell, stat_frame, stat_lock, stat_acq_on, stat_irq,
          pwr_acq_req} !== '0)
@@ -1237,7 +1242,11 @@ module hawfinch_tb;
     #1.7 core_rst_n = 1'b1;
     @(posedge hclk);
     hresetn <= #(DRIVE_NS) 1'b1;
-    wait_core(10);
+
+    // After a reset of both sides the core registers answer once the bridge's
+    // core side has seen the bus side take note of the core's reset, within 6
+    // hclk cycles of hresetn rising (interface specification, clocks and resets)
+    repeat (6) @(posedge hclk);
   endtask
 
   task automatic init_bench();
@@ -1730,6 +1739,7 @@ module hawfinch_tb;
     ahb_write(A_CTRL, MODE_ACQ | LOOP | WIN_AUTO);
     finish_quiet();
     check_accounting("reset_core");
+    stale_write();
     ro_reset_stopped();
   endtask
 
@@ -1795,14 +1805,10 @@ module hawfinch_tb;
     expect_reg(A_RO_DROP, 32'h0, "RO_DROP with no overflow");
   endtask
 
-  // ---------------------------------------------------------------------
-  // run stale_write: a listed miss (signoff/pending), not in the sign-off run list.
   // A short core reset falls while a write of WIN waits on the core side. The
-  // interface specification says that such an access ends with ERROR, and the
-  // bridge's own note says that the request made before the reset never
+  // interface specification says that such an access ends with ERROR and never
   // executes, so WIN must read its reset value after the reset.
-
-  task automatic run_stale_write();
+  task automatic stale_write();
     logic [31:0] rdata;
     logic error;
     int waits;
@@ -2462,7 +2468,7 @@ module hawfinch_tb;
     foreach (test_list[i]) begin
       test_name = test_list[i];
       if (!(test_name inside {"workload", "dwell", "track", "power", "reset_ro", "reset_core", "reset_ahb",
-                              "ahb", "bist", "edges", "hypotheses", "dwell_cut", "frame_cut", "commit_mid", "stale_write"}))
+                              "ahb", "bist", "edges", "hypotheses", "dwell_cut", "frame_cut", "commit_mid"}))
         fail($sformatf("unknown test %s", test_name));
     end
 
@@ -2601,15 +2607,6 @@ module hawfinch_tb;
     wait (run_go === 1'b1);
     if (test_name == "frame_cut") begin
       run_frame_cut();
-      run_done = 1'b1;
-    end
-    wait (run_go === 1'b0);
-  end
-
-  initial forever begin
-    wait (run_go === 1'b1);
-    if (test_name == "stale_write") begin
-      run_stale_write();
       run_done = 1'b1;
     end
     wait (run_go === 1'b0);

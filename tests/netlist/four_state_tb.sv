@@ -639,7 +639,9 @@ module four_state_tb;
     #1.7 core_rst_n = 1'b1;
     @(posedge hclk);
     hresetn <= #(DRIVE_NS) 1'b1;
-    wait_core(10);
+    // the core registers answer within 6 hclk cycles of hresetn rising after a reset of both
+    // sides (interface specification, clocks and resets)
+    repeat (6) @(posedge hclk);
     if ($isunknown(clk_core_state())) fail("unknown clk_core storage after reset");
     if ($isunknown(clk_ro_state())) fail("unknown clk_ro storage after reset");
     if ($isunknown(hclk_state())) fail("unknown hclk storage after reset");
