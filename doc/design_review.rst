@@ -156,3 +156,40 @@ Cases from the second review
        acknowledges, and the write side waits for that acknowledgement.
      - Bench run ``reset_ro+reset_core``, and the ``crossings`` check at
        sign-off.
+
+Found by tests after the RTL freeze
+-----------------------------------
+
+These cases came from bench checks written after the freeze. Each was seen
+to fail on the RTL before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A core reset of 2 to 30 ns while an AHB write waits on the core side:
+       45 of 48 such writes ended with ERROR and still took effect after the
+       reset. The bridge's request synchronizer is reset with the core and
+       gave 0 for two cycles after the release, so the core side left its
+       down state before the bus side had dropped the request.
+     - high
+     - The core side also waits until the bus side's view of the reset has
+       come back through a ``sync_2ff`` (commit ``2ba2d6b``). After a reset
+       of both sides, core registers answer from the seventh ``hclk``
+       cycle.
+     - Bench run ``reset_ro+reset_core`` (48 short core resets at 2 ns
+       steps under a waiting write of ``WIN``).
+   * - T2
+     - No run asserted ``ro_rst_n`` with ``clk_ro`` stopped, so a lost
+       asynchronous reset in the ``clk_ro`` reset synchronizer survived as
+       a mutant. There was no design fault.
+     - low
+     - None needed.
+     - Bench run ``reset_ro+reset_core``: ``RO_DROP`` must read 0 while
+       ``ro_rst_n`` is low and ``clk_ro`` is stopped.

@@ -73,9 +73,16 @@ A reset of one domain alone:
 
 While the core domain is in reset, an AHB access to a core register gets an
 ERROR response at once, and an access waiting on the core side ends with
-ERROR. The bus side learns that the core has left reset through the bridge's
-synchronizers, so a core access within about 2 ``clk_core`` and 3 ``hclk``
-cycles of the core's own release still gets ERROR.
+ERROR and never executes, however short the reset. After the release the
+bridge's core side stays down until it has seen, through a ``sync_2ff``, that
+the bus side has taken note of the reset, and until no request from before
+the reset is still up. The bus side learns that the core has left reset
+through the bridge's synchronizers, so a core access within about 2
+``clk_core`` and 3 ``hclk`` cycles of the core's own release still gets
+ERROR. After a reset of both the core and the bus side, the bus side first
+has to see the core down, so a core access with its address phase within 6
+``hclk`` cycles of ``hresetn`` rising may get ERROR; ``ID`` answers from the
+first cycle.
 
 Events
 ------
@@ -581,9 +588,9 @@ Interrupt and status details:
 Known deviations
 ~~~~~~~~~~~~~~~~
 
-The frozen RTL differs from this document in the cases below. They were
-found by reading the RTL against the document and have no bench run yet, so
-treat them as open defects, not as specified behaviour.
+The RTL differs from this document in the cases below. They were found by
+reading the RTL against the document and have no bench run yet, so treat
+them as open defects, not as specified behaviour.
 
 * ``STATUS.CFG_PENDING`` clears when the copy to the partitions starts, not
   when it ends.

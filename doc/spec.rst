@@ -532,3 +532,17 @@ The RTL is frozen at commit ``8047d92``, which added the window filter's
 park queue and the register stage of the configuration copy. After it, an
 RTL change needs a reason from a report, a review finding or a failing
 test, and its commit message must name it.
+
+Changes since the freeze:
+
+* ``ahb_bridge`` (commit ``2ba2d6b``). Reason: a failing bench check
+  (commit ``cba57f9``, check added to the ``reset_core`` run). A core reset
+  of 2 to 30 ns, while a write waits on the core side, made 45 of 48 such
+  writes end with ERROR and still take effect after the reset. The cause was
+  the request synchronizer on ``clk_core``, which is reset with the core.
+  After a short reset it gave 0 for two cycles, so the core side left its
+  down state before the bus side had seen the reset and dropped its request,
+  and the core side then executed that request. The core side now also
+  waits for the bus side's view of its reset, which returns through a
+  ``sync_2ff``. The ERROR window after a reset of both sides grows to 6
+  ``hclk`` cycles, as the interface document states.
