@@ -132,8 +132,70 @@ sum. The mutant was not proved equivalent by a run. ``part_in.sv:67``,
 ``fold_if.sv:313``, ``ev_fifo.sv:284`` and the two synchronizer stages were
 not analysed further.
 
+Seed 1 after the readout reset check and the bridge fix
+-------------------------------------------------------
+
+Commit ``cba57f9`` adds two checks to the ``reset_ro+reset_core`` run. The
+first asserts ``ro_rst_n`` with ``clk_ro`` stopped, and ``RO_DROP`` must read 0
+at once, since the reset acts asynchronously. It catches ``rst_sync.sv:14``:
+a scratch copy of the RTL with that synchronizer stage's reset removed failed
+the new check (``RO_DROP`` read 71, not 0). The second pulses ``core_rst_n``
+for 2 to 30 ns while a write of ``WIN`` waits on the core side. It was
+written against ``sync_2ff.sv:15``, and it failed on the design itself: 45 of
+48 such writes ended with ERROR and still took effect. Commit ``2ba2d6b``
+fixes the bridge (doc/design_review.rst, item T1), and the check passes.
+
+``signoff run signoff/NAME.toml --only bench,coverage,mutants --seed 1``
+from a checkout of ``2ba2d6b`` (``-j 4`` at the top, ``-j 3`` at the
+partition, beside the top's flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All (of 30)
+     - Control (of 20)
+     - Verdict
+   * - hawfinch
+     - 25 caught, 5 survived, 3 equivalent (83.3%)
+     - 18 caught, 2 survived, 3 equivalent (90%)
+     - **fail** (bar 85%)
+   * - fold_part
+     - 27 caught, 3 survived, 2 equivalent (90%)
+     - 14 caught, 6 survived, 5 equivalent, 1 set aside (70%)
+     - pass
+
+``rst_sync.sv:14`` is now caught by ``reset_ro+reset_core``. With the fixed
+bridge, ``sync_2ff.sv:15`` is proved equivalent, because the core side no
+longer leaves its down state on the request synchronizer's reset value. The
+draw replaced it with another mutant, which a run caught.
+
+The five survivors at the top, and why no test through the ports catches
+them. Each reason comes from reading the RTL; no run shows it:
+
+* ``loop_ctl.sv:60``, bit 16 of ``integral_y_sum`` stuck at 0 at the
+  saturation compare only. For a 25-bit signed sum, ``value > 0x7FFFFF``
+  holds when bit 24 is 0 and bit 23 is 1, so bit 16 cannot change the result.
+  The mutant is equivalent, but the tool's proof did not finish at the top's
+  size.
+* ``ev_fifo.sv:284``, ``!sram_pending`` stuck at 1 in ``bist_drained``. The
+  word in flight is still captured and counted, and the March test still
+  waits for ``read_idle``. At most the FIFO's hand-over to BIST comes one
+  cycle earlier, in one alignment of the last read. The interface document
+  does not specify BIST's length to the cycle, so no check of it is
+  specified.
+* ``part_bist.sv:165``, the bank port's read enable stuck at 1 in the lane
+  step. With the write enable high as well, the macro writes through, and
+  the lane check reads the word again before it compares.
+* ``sram_1p_256x64.sv:21`` (``A_BIST_REN`` stuck at 1) and ``clk_gate.sv:10``
+  (the FIFO port clock's enable stuck at 1). These change only idle macro
+  pins and power. At the partition's size they are set aside, but at the
+  top's size the analysis does not finish.
+
 Open
 ----
 
 The bench may not reach inside the design, so it cannot plant an SRAM fault,
-and the BIST survivors stay. Seed 1 at the top stays below the bar.
+and the BIST survivors stay. Seed 1 at the top stays below the bar, at 25 of
+30 against 26. The five survivors above are the reason. Seeds 2 and 3 were
+not run again after ``2ba2d6b``.

@@ -60,6 +60,16 @@ if {[dict size $over] == 0 && $setup_wns >= 0 && $hold_wns >= 0} {
 # into the spine, which the global-route estimate put well under their extracted load, so the
 # limits get wide margins here.
 remove_fillers
+# A later round starts from the database that the round before it wrote. That round's detailed
+# placement moved cells beside the repaired ones, and the global routes of their nets were not
+# made again, so in run 12 the second round's repair_timing met a net whose route reached one of
+# its five pins (RSZ-0074) and stopped. Route every net globally again from the placement as it
+# stands, with the flow's layer settings, before repairing on the routes. Only the nets that
+# this round changes are routed in detail again, on these routes.
+if {$round > 1} {
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -verbose
+}
 global_route -start_incremental
 if {[dict size $over] > 0} {
   set_dont_touch [get_nets *]
