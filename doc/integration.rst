@@ -358,6 +358,11 @@ input has no fixed relation to that clock.
 
 ``hresetn`` reaches the AHB slave with no synchronizer, so release it from a
 flop on ``hclk``, as AHB requires. It is timed like the other AHB inputs.
+After a reset of both the core and the bus side, core registers may answer
+ERROR for the first 6 ``hclk`` cycles after ``hresetn`` rises, while the
+bridge's two sides agree that the core has been reset; ``ID`` answers at
+once. A core reset of any length ends every core access in flight with
+ERROR, and such an access never executes.
 ``core_rst_n`` and ``ro_rst_n`` may be asserted at any time, and each is
 released through a two-stage ``rst_sync`` on its own clock. Every clock must
 run while its reset is asserted and for at least four cycles after, so that
