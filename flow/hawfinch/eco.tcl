@@ -33,15 +33,6 @@ proc read_routed_parasitics {} {
     read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_$corner.spef
   }
 }
-# A later round starts from the database that the round before it wrote, where every net has
-# its detailed wires. Incremental global routing could not give the nets that repair changes a
-# route to all their pins there (RSZ-0074 in run 12's second round: a route to one pin of
-# five), so a later round estimates the changed nets from placement instead. The estimate comes
-# first and the extracted parasitics replace it on every net.
-set later_round [expr {$round > 1}]
-if {$later_round} {
-  estimate_parasitics -placement
-}
 read_routed_parasitics
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
@@ -69,13 +60,11 @@ if {[dict size $over] == 0 && $setup_wns >= 0 && $hold_wns >= 0} {
 # into the spine, which the global-route estimate put well under their extracted load, so the
 # limits get wide margins here.
 remove_fillers
-if {!$later_round} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 if {[dict size $over] > 0} {
   set_dont_touch [get_nets *]
   unset_dont_touch [dict values $over]
-  estimate_parasitics [expr {$later_round ? "-placement" : "-global_routing"}]
+  estimate_parasitics -global_routing
   repair_design -slew_margin 60 -cap_margin 60 -match_cell_footprint -verbose
   unset_dont_touch [get_nets *]
   read_routed_parasitics
@@ -174,14 +163,15 @@ foreach net [$block getNets] {
   }
 }
 puts "Repair: $rerouted nets to route again"
-if {$later_round} {
-  # Global routing skips every net that has wires, so this routes exactly the nets cut above,
-  # with the flow's layer settings
-  source $::env(FASTROUTE_TCL)
-  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
-} else {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The detailed placement above moved cells beside the repaired ones after incremental global
+# routing had routed the changed nets, so a net's route could miss a moved pin. In run 12 a pin
+# stood one gcell row below its net's route, and the second round's repair_timing stopped there
+# (RSZ-0074: a route to one pin of five). Route every cut net again from the placement as it
+# stands. Global routing skips every net that has wires, so this routes exactly the cut nets,
+# and detailed routing and the next round get routes that reach every pin.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
