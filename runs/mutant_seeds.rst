@@ -197,5 +197,10 @@ Open
 
 The bench may not reach inside the design, so it cannot plant an SRAM fault,
 and the BIST survivors stay. Seed 1 at the top stays below the bar, at 25 of
-30 against 26. The five survivors above are the reason. Seeds 2 and 3 were
-not run again after ``2ba2d6b``.
+30 against 26. The five survivors above are the reason.
+
+Seeds 2 and 3 at the top were run again from a checkout of ``cfba0b8``,
+which has the RTL and bench of ``2ba2d6b`` (``--only bench,coverage,mutants
+--seed N -j 3``). Both pass: seed 2 catches 28 of 30 (1 equivalent) and
+14 of 20 in control. Seed 3 catches 27 of 30 (4 equivalent, 1 set aside)
+and 17 of 20 in control. The partition at seeds 2 and 3 was not run again.

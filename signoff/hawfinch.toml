@@ -111,8 +111,8 @@ reason = "levels of the FIFO's reset handshakes, its BIST stop handshake and the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.u_bridge.request", "u_ahb_regs.u_bridge.core_ack", "u_ahb_regs.u_bridge.core_down"]
-reason = "the AHB bridge's request and acknowledge levels and the core's reset state, through sync_2ff"
+from = ["u_ahb_regs.u_bridge.request", "u_ahb_regs.u_bridge.core_ack", "u_ahb_regs.u_bridge.core_down", "u_ahb_regs.u_bridge.u_core_down_sync.q"]
+reason = "the AHB bridge's request and acknowledge levels, the core's reset state, and the bus side's view of that state returned to clk_core, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
