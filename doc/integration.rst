@@ -108,9 +108,9 @@ TopMetal2 trunks in the east band and the channels, and on TopMetal2 straps
 over the partitions. The grid was designed for five sources a net, and the
 IR figures below assume them.
 
-On the sign-off workload the block draws 113.91 mW (top run 11). That
-figure counts each partition at 20.73 mW, the power of the partition's
-sign-off (partition run 11).
+On the sign-off workload the block draws 112.26 mW (top run 12). That
+figure counts each partition at 20.72 mW, the power of the partition's
+sign-off with the bench of commit ``2ba2d6b``.
 
 The UPF of both levels is in ``upf/``. It has the always-on domain of the top
 and the switchable domain of ``u_fold0`` to ``u_fold3``, with the power
@@ -142,19 +142,19 @@ your grid up to them.
      - Run
    * - Top
      - VSS
-     - 6.16 mV (0.51%)
+     - 4.41 mV (0.37%)
      - 14.4 mV (1.2%)
-     - top run 11
+     - top run 12
    * - Top
      - VDD
-     - 6.47 mV (0.54%)
+     - 2.90 mV (0.24%)
      - 14.4 mV (1.2%)
-     - top run 11
+     - top run 12
    * - Top
      - VDD_ACQ
      - 2.57 mV (0.21%)
      - 14.4 mV (1.2%)
-     - top run 11
+     - top run 12
    * - Partition
      - VSS
      - 0.548 mV (0.046%)
@@ -490,11 +490,12 @@ When you use the files, note the following:
 Open items
 ----------
 
-Both levels pass their sign-off: the partition in its full run of
-partition run 11, and the top in its full run of top run 11 (setup
-+0.023 ns at slow, hold +0.067 ns at fast), and ``signoff run --release``
-passes at both levels on those databases. Release 1.0, which also needs one
-``make signoff`` from a clean checkout, has not been made.
+Both levels pass their sign-off. The partition passes on the databases of
+partition run 11 with the bench of commit ``2ba2d6b``. The top passes in top
+run 12, which was built again after the bridge fix: setup +0.207 ns at slow,
+hold +0.095 ns at fast. Release 1.0 (a clean-checkout ``make signoff`` and
+``signoff run --release`` at both levels) was made from the RTL before that
+fix. No release has been made from run 12.
 
 * The LEF blocks every layer over the whole outline, the south-east
   keep-out included, so the VDD_ACQ supply clamp cannot yet be placed there
@@ -503,5 +504,5 @@ passes at both levels on those databases. Release 1.0, which also needs one
   0.244 ns at setup, and by 0.385 ns on ``rst_n`` (``make boundary-compare``
   on top run 11). Use flat timing, or keep that margin, where a path enters a
   partition.
-* The frozen RTL differs from the interface document in the cases listed
+* The RTL differs from the interface document in the cases listed
   under Known deviations there.

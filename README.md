@@ -8,7 +8,7 @@ two-axis steering word keeps it in an 8x8 pixel window. The always-on top
 `hawfinch` (VDD) contains four copies of the fold partition `fold_part` on the
 switchable rail VDD_ACQ, which is turned off once the terminal tracks.
 
-![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 11)](doc/images/hawfinch_route.png)
+![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 12)](doc/images/hawfinch_route.png)
 
 Release 1.0 is made. One `make signoff` on a clean clone of `cd6292b` (RTL
 `8047d92`) rebuilt both levels from an empty build folder and gave
@@ -16,33 +16,51 @@ Release 1.0 is made. One `make signoff` on a clean clone of `cd6292b` (RTL
 every own check passing and `signoff/pending` empty. `signoff run --release`
 then passed at both levels on the same databases. The clean build repeats
 runs 11 of both levels byte for byte in its netlists and databases, so the
-figures below are those of the release (runs/release_1_0.rst). Each names
-the run that made it, and the records are in `runs/`.
+figures of that release are in runs/release_1_0.rst.
+
+Since the release, a bench check found an AHB bridge fault (a write in flight
+during a short core reset ended with ERROR and still took effect). The RTL
+fix is in `2ba2d6b`, and the top was built again from synthesis (top run 12,
+flow at `881e348`). The top's full sign-off from `9106bc8` gives
+`SIGNOFF PASS` (31 checks, setup +0.207 ns, hold +0.095 ns). The partition's
+sign-off with the new bench, on its unchanged release databases, gives
+`SIGNOFF PASS` (31 checks). The figures below come from those runs and name
+them. Run 12 is not a clean-checkout build, and no release was made from it.
+The records are in `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.023 ns, hold +0.067 ns; flat across both levels: setup +0.023 ns, hold +0.067 ns | fold_part run 11; hawfinch run 11 (`make flat-timing`) |
-| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | hawfinch run 11 |
+| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.207 ns, hold +0.095 ns; flat across both levels (run 11): setup +0.023 ns, hold +0.067 ns | fold_part run 11; hawfinch run 12; `make flat-timing` on run 11 (not yet on run 12) |
+| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | hawfinch run 12 |
 | Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.086 to +0.143 ns of the top's clk_core mean at slow | fold_part run 11, hawfinch run 11 (`make targets-clock`) |
-| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 661, 39 | sign-off bench, hawfinch run 11 |
-| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 6.16 mV (0.51%), VDD 6.47 mV (0.54%), VDD_ACQ 2.57 mV (0.21%); partition VSS 0.548 mV (0.046%), VDD_ACQ 0.453 mV | hawfinch run 11, fold_part run 11 |
-| Power | | 113.91 mW at the top, each partition 20.73 mW | hawfinch run 11, fold_part run 11 |
+| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 660, 39 | sign-off bench, hawfinch run 12 (`make targets-bench`) |
+| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 4.41 mV (0.37%), VDD 2.90 mV (0.24%), VDD_ACQ 2.57 mV (0.21%); partition VSS 0.548 mV (0.046%), VDD_ACQ 0.453 mV | hawfinch run 12, fold_part run 11 |
+| Power | | 112.26 mW at the top, each partition 20.72 mW | hawfinch run 12, partition sign-off with the bench of `2ba2d6b` |
 | Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, runs 11 |
-| DRC and LVS | clean, no waiver | clean at both levels | fold_part run 11, hawfinch run 11 |
-| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass (two gates at 206.6, within 220) | hawfinch run 11, `make antenna` |
-| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains | `make scan-check` on the run 11 netlists |
-| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 11 netlists |
-| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the run 11 netlists |
-| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level; coverage top 98.4% lines and 96.8% branches, partition 99.6% lines and 96.7% branches; mutants at the default seed: top 28 of 30 and control 17 of 20, partition 26 of 30 and 15 of 20; pass at seeds 2 and 3; at seed 1 the top fails (23 of 30) and the partition passes (27 of 30) with the bench of `ea0ec46` | hawfinch run 11, fold_part run 11, runs/mutant_seeds.rst |
+| DRC and LVS | clean, no waiver | clean at both levels | fold_part run 11, hawfinch run 12 |
+| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean (run 12); stricter deck on run 11: pass (two gates at 206.6, within 220), not yet on run 12 | hawfinch run 12; `make antenna` on run 11 |
+| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` on the run 12 netlists |
+| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 12 netlists |
+| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the run 12 netlists |
+| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level; coverage top 98.4% lines and 97.3% branches; mutants at the default seed: top 29 of 30 and control 17 of 20, partition 26 of 30; top seeds 2 and 3 pass; at seed 1 the top fails (25 of 30) and the partition passes (27 of 30) | hawfinch run 12, partition sign-off with the bench of `2ba2d6b`, runs/mutant_seeds.rst |
 
 ## Status
 
 Closed:
 
+- Top run 12 (runs/hawfinch_12_bridge.rst): the bridge fix of `2ba2d6b`.
+  A core access in flight during a core reset of any length now ends with
+  ERROR and never executes. The top's sign-off passes on the rebuilt top. The
+  second repair round of the flow now reroutes the nets it cuts with a full
+  global route, because stale routes stopped it (RSZ-0074). The own checks
+  listed in that record pass on the run 12 netlists.
+- A readout reset with `clk_ro` stopped must clear `RO_DROP` at once
+  (`reset_ro+reset_core` run).
 - Release 1.0 from a clean checkout of `cd6292b`: `make signoff` and
-  `signoff run --release` pass at both levels (runs/release_1_0.rst).
+  `signoff run --release` pass at both levels (runs/release_1_0.rst). Its
+  RTL is that of `8047d92`, before the bridge fix.
 - Both levels pass sign-off (runs/fold_part_11_rebuild.rst,
   runs/hawfinch_11_flow_sdc.rst). The top's setup miss of runs 09 and 10 came
   from the flow's own constraints: the read pointer's bound came back from
@@ -59,19 +77,26 @@ Closed:
   measure (`make targets-*`), the boundary comparison of the partition's
   views and the hand-off with its manifest (`make handoff`). Each has a twin
   that must fail.
-- **RTL freeze** is declared at commit `8047d92`.
+- **RTL freeze** is declared at commit `8047d92`. One change since then, in
+  `ahb_bridge` (`2ba2d6b`), has its reason in doc/spec.rst (RTL freeze).
 
 Open:
 
-- Mutant draw at seed 1 stays below the bar at the top (23 of 30). The
-  partition passes it (27 of 30) with the bench of `ea0ec46`, which came
-  after the release and was run through gate simulation, CI's function
-  checks and seed 1, not through a full sign-off. The survivors and their
-  reasons are in runs/mutant_seeds.rst.
-- After detailed routing and before repair the top starts about 1.1 ns
-  short, mainly at the FIFO SRAM's inputs and the band's multiplexer nets;
-  one repair round closes it.
-- The frozen RTL differs from the interface document in six cases listed
+- Mutant draw at seed 1 stays below the bar at the top, with 25 of 30 against
+  26. The partition passes it with 27 of 30. The five top survivors are
+  explained in runs/mutant_seeds.rst. One of them is equivalent by reading,
+  but its proof does not finish. The others show only as power, idle macro
+  pins, write-through reads, or one cycle of BIST timing, which the
+  interface document does not specify.
+- Run 12 is not a clean-checkout build, and no release has been made from
+  it. On the run 12 databases, the stricter antenna deck, `flat-timing`,
+  `upf-check-final`, `targets-floorplan`, `targets-layout`,
+  `targets-clock`, `boundary-compare` and `handoff-files` had not finished
+  when these figures were written. Their last results are on run 11.
+- After detailed routing and before repair, the top starts 0.59 ns short in
+  run 12 (1.1 ns in run 11). The worst endpoint is the FIFO port clock's
+  gate. Two repair rounds close it.
+- The RTL differs from the interface document in six cases listed
   under Known deviations in doc/interface.rst.
 - Partition views are optimistic at the partition's inputs by up to 0.244 ns
   at setup (0.385 ns on `rst_n`), because derates do not reach inside a
