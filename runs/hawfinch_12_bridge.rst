@@ -124,11 +124,14 @@ The layout picture, doc/images/hawfinch_route.png, is the flow final report's ro
 Unchecked and open
 ------------------
 
-* The antenna check with the stricter deck, flat-timing, upf-check-final,
-  the ``targets-floorplan``, ``-layout`` and ``-clock`` checks,
-  boundary-compare and handoff-files had been started or queued on these
-  databases when this record was written. They had no result then, and no
-  figure here comes from them. Their last results are those on run 11.
+* The stricter antenna deck passed on this GDS (``make antenna``, deck 1984 s):
+  highest ratio 209.4 at Ant.b_Metal4, four gates between the deck's limit
+  and 220, and ``antenna-fails`` flagged its bad input. ``make flat-timing``
+  had passed four of its eight runs when this record was written (acq and
+  track: setup +0.071 ns at slow, hold +0.095 ns at fast); the shift and
+  mbist runs, its twin, upf-check-final, the ``targets-floorplan``,
+  ``-layout`` and ``-clock`` checks, boundary-compare and handoff-files had
+  no result then. Their last results are those on run 11.
 * The two repair rounds were run by hand with the flow's own commands, so
   that the first round's database could be kept for study. The make rule
   runs the same commands, and its exception check on ``5_route.sdc`` was run

@@ -32,7 +32,7 @@ The records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.207 ns, hold +0.095 ns; flat across both levels (run 11): setup +0.023 ns, hold +0.067 ns | fold_part run 11; hawfinch run 12; `make flat-timing` on run 11 (not yet on run 12) |
+| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.207 ns, hold +0.095 ns; flat across both levels in acq and track (run 12, four of eight runs): setup +0.071 ns, hold +0.095 ns | fold_part run 11; hawfinch run 12; `make flat-timing` |
 | `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | hawfinch run 12 |
 | Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.086 to +0.143 ns of the top's clk_core mean at slow | fold_part run 11, hawfinch run 11 (`make targets-clock`) |
 | Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 660, 39 | sign-off bench, hawfinch run 12 (`make targets-bench`) |
@@ -40,7 +40,7 @@ The records are in `runs/`.
 | Power | | 112.26 mW at the top, each partition 20.72 mW | hawfinch run 12, partition sign-off with the bench of `2ba2d6b` |
 | Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, runs 11 |
 | DRC and LVS | clean, no waiver | clean at both levels | fold_part run 11, hawfinch run 12 |
-| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean (run 12); stricter deck on run 11: pass (two gates at 206.6, within 220), not yet on run 12 | hawfinch run 12; `make antenna` on run 11 |
+| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass (four gates at 200.5 to 209.4, within 220) | hawfinch run 12, `make antenna` |
 | Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` on the run 12 netlists |
 | Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 12 netlists |
 | Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the run 12 netlists |
@@ -89,10 +89,12 @@ Open:
   pins, write-through reads, or one cycle of BIST timing, which the
   interface document does not specify.
 - Run 12 is not a clean-checkout build, and no release has been made from
-  it. On the run 12 databases, the stricter antenna deck, `flat-timing`,
-  `upf-check-final`, `targets-floorplan`, `targets-layout`,
-  `targets-clock`, `boundary-compare` and `handoff-files` had not finished
-  when these figures were written. Their last results are on run 11.
+  it. On the run 12 databases the stricter antenna deck passes (highest
+  ratio 209.4) and `flat-timing` had passed four of eight runs (setup
+  +0.071 ns, hold +0.095 ns), while its other runs, `upf-check-final`,
+  `targets-floorplan`, `targets-layout`, `targets-clock`,
+  `boundary-compare` and `handoff-files` had not finished when these
+  figures were written. Their last results are on run 11.
 - After detailed routing and before repair, the top starts 0.59 ns short in
   run 12 (1.1 ns in run 11). The worst endpoint is the FIFO port clock's
   gate. Two repair rounds close it.
