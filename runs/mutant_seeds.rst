@@ -204,3 +204,36 @@ which has the RTL and bench of ``2ba2d6b`` (``--only bench,coverage,mutants
 --seed N -j 3``). Both pass: seed 2 catches 28 of 30 (1 equivalent) and
 14 of 20 in control. Seed 3 catches 27 of 30 (4 equivalent, 1 set aside)
 and 17 of 20 in control. The partition at seeds 2 and 3 was not run again.
+
+Partition seeds 2 and 3 on the current bench
+--------------------------------------------
+
+The partition's draws at seeds 2 and 3 were run again on the bench of
+``b736cff`` (RTL and bench as in ``2ba2d6b`` and ``cba57f9``), with
+``signoff run signoff/fold_part.toml --only bench,coverage,mutants -j 4
+--seed N``, beside the partition's flow of the clean build. Both pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All (of 30)
+     - Control (of 20)
+     - Verdict
+   * - 2
+     - 29 caught, 1 survived, 2 equivalent (96.7%)
+     - 15 caught, 5 survived, 2 equivalent, 2 set aside (75%)
+     - pass
+   * - 3
+     - 27 caught, 3 survived, 2 equivalent (90%)
+     - 17 caught, 3 survived, 5 equivalent (85%)
+     - pass
+
+The survivors at seed 2 are ``lane_inc.sv:82`` (a lane counter's bit 8
+stuck at 1 at a carry gate) and, in control, ``bank_ctl.sv:54``,
+``part_bist.sv:110``, ``search.sv:290``, ``search.sv:300`` and
+``slot_pipe.sv:83``. At seed 3 they are ``part_bist.sv:133`` (bit 4 of the
+pattern index), a bit of a slot multiplier's partial sum and
+``slot_pipe.sv:83``, and in control ``search.sv:318``, ``part_bist.sv:133``
+and ``part_in.sv:150``. They were listed from the tool's notes and not
+analysed further in this run.
