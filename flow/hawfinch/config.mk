@@ -76,6 +76,16 @@ export LOAD_ADDITIONAL_FILES = 0
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
 export POST_TAPCELL_TCL = $(BLOCK_DIR)/clamps.tcl
 
+# Wire estimates
+# The platform's wire table by default. With TOP_LAYER_RC = fit, the top's own wire
+# capacitances fitted to its extraction (flow/hawfinch/layer_rc.tcl), from the floorplan on.
+# This block is outside the sections that restart the flow, so give such a run its own
+# HAWFINCH_WORK.
+TOP_LAYER_RC ?= platform
+ifeq ($(TOP_LAYER_RC),fit)
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/layer_rc.tcl
+endif
+
 # Power
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 

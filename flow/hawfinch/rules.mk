@@ -74,7 +74,7 @@ $(HAWFINCH_RESULTS)/1_synth.odb: $(HAWFINCH_RESULTS)/1_2_yosys.v $(HAWFINCH_VIEW
 
 # Floorplan, pins, scan flops, rows and clamps
 $(HAWFINCH_RESULTS)/2_3_floorplan_tapcell.odb: $(HAWFINCH_RESULTS)/1_synth.odb $(call HAWFINCH_CONFIG,Floorplan) \
-    flow/hawfinch/floorplan.tcl flow/hawfinch/clamps.tcl flow/hawfinch/setup.tcl flow/lib/scan.tcl flow/lib/tracks.tcl
+    flow/hawfinch/floorplan.tcl $(if $(filter fit,$(TOP_LAYER_RC)),flow/hawfinch/layer_rc.tcl) flow/hawfinch/clamps.tcl flow/hawfinch/setup.tcl flow/lib/scan.tcl flow/lib/tracks.tcl
 	$(HAWFINCH_FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 
 # Power grid
@@ -211,6 +211,15 @@ hawfinch-check: $(HAWFINCH_RESULTS)/3_3_place_gp.odb
 
 # Parasitics of the final database at each corner, for the views
 HAWFINCH_FINAL_SPEF = $(HAWFINCH_WORK)/objects/6_final_slow.spef
+
+# Each routing layer's capacitance per um fitted to the final extraction at slow, beside the
+# platform's table (flow/hawfinch/layer_rc.tcl)
+.PHONY: hawfinch-layer-rc-fit
+hawfinch-layer-rc-fit: $(HAWFINCH_RESULTS)/6_final.odb $(HAWFINCH_FINAL_SPEF) scripts/layer_lengths.py scripts/layer_rc_fit.py
+	mkdir -p $(HAWFINCH_REPORTS)
+	openroad -python -exit scripts/layer_lengths.py $(HAWFINCH_RESULTS)/6_final.odb $(HAWFINCH_REPORTS)/layer_lengths.csv
+	python3 scripts/layer_rc_fit.py $(HAWFINCH_REPORTS)/layer_lengths.csv $(HAWFINCH_FINAL_SPEF) > $(HAWFINCH_REPORTS)/layer_rc_fit.txt
+	cat $(HAWFINCH_REPORTS)/layer_rc_fit.txt
 
 $(HAWFINCH_FINAL_SPEF): $(HAWFINCH_RESULTS)/6_final.odb flow/lib/extract.tcl
 	$(HAWFINCH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=6_extract SESSION_ODB=6_final.odb

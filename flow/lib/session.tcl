@@ -16,7 +16,11 @@ proc load_session { {sdc ""} } {
     set ::clock_tree_built 1
   }
   read_sdc $sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  if { [info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) != "" } {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
 
   # Use the extracted parasitics of a routed database, for this corner where flow/lib/extract.tcl
   # has written them, and estimates before routing
