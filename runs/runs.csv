@@ -24,3 +24,4 @@ hawfinch_09,hawfinch,route,-0.550,-6.428,0.001,0,0,557210,sign-off without the f
 hawfinch_10,hawfinch,route,-0.417,-1.639,-0.007,0,0,556440,full sign-off: DRC, LVS, IR, clocks, electrical, function and goals pass; setup misses on 10 configuration-copy endpoints and hold by 7 ps at scan_in[0]; levels failed only because the partition run ended later
 hawfinch_11,hawfinch,route,0.023,0.000,0.067,0,0,560334,flow from synthesis with clk_core timed as sign-off does (read pointer bound no longer widened by the scan swap); full sign-off SIGNOFF PASS, 31 checks
 hawfinch_12,hawfinch,route,0.207,0.000,0.095,0,0,553940,"bridge fix (core side held down until the bus side has seen a core reset) and a second repair round that reroutes the cut nets globally; full sign-off SIGNOFF PASS, 31 checks with record written"
+hawfinch_13,hawfinch,route,-0.372,,-0.026,,,,"experiment: wire capacitance fitted to the extraction (TOP_LAYER_RC = fit), four threads; figures after detailed routing and before repair (platform table: -0.589 / +0.046); not signed off"

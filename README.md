@@ -10,46 +10,52 @@ switchable rail VDD_ACQ, which is turned off once the terminal tracks.
 
 ![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 12)](doc/images/hawfinch_route.png)
 
-Release 1.0 is made. One `make signoff` on a clean clone of `cd6292b` (RTL
-`8047d92`) rebuilt both levels from an empty build folder and gave
-`SIGNOFF PASS` at the partition (31 checks) and at the top (32 checks), with
-every own check passing and `signoff/pending` empty. `signoff run --release`
-then passed at both levels on the same databases. The clean build repeats
-runs 11 of both levels byte for byte in its netlists and databases, so the
-figures of that release are in runs/release_1_0.rst.
+Release 1.1 is made, with the bridge fix. One `make signoff` on a clean
+clone of `b736cff` (RTL `2ba2d6b`) rebuilt both levels from an empty build
+folder and gave `SIGNOFF PASS` at the partition (31 checks) and at the top
+(32 checks), with `signoff/pending` empty. The own checks in `make signoff`
+that had finished when this was written (scan, the four power sequences,
+BIST and flat timing, each with its twin) pass; the stricter antenna deck,
+UPF, the `targets-*` checks, the boundary comparison and the hand-off were
+still running, and their results on this build are not recorded.
+`signoff run --release` then passed at both levels on the same databases,
+and its `record` check found every figure equal to runs/signoff.csv. The
+figures below come from that build (runs/release_1_1.rst); they equal those
+of partition run 11 and top run 12, whose records give the detail.
 
-Since the release, a bench check found an AHB bridge fault (a write in flight
-during a short core reset ended with ERROR and still took effect). The RTL
-fix is in `2ba2d6b`, and the top was built again from synthesis (top run 12,
-flow at `881e348`). The top's full sign-off from `9106bc8` gives
-`SIGNOFF PASS` (31 checks, setup +0.207 ns, hold +0.095 ns). The partition's
-sign-off with the new bench, on its unchanged release databases, gives
-`SIGNOFF PASS` (31 checks). The figures below come from those runs and name
-them. Run 12 is not a clean-checkout build, and no release was made from it.
-The records are in `runs/`.
+Release 1.0 (`cd6292b`, runs/release_1_0.rst) holds the RTL from before the
+bridge fix. After release 1.1, top run 13 (runs/hawfinch_13_layer_rc.rst)
+traced the top's setup miss at detailed routing to the platform's wire
+capacitance on Metal5 and tried the fitted values; that run is an
+experiment, and the release keeps the platform's table.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.207 ns, hold +0.095 ns; flat across both levels in acq and track (run 12, four of eight runs): setup +0.071 ns, hold +0.095 ns | fold_part run 11; hawfinch run 12; `make flat-timing` |
-| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | hawfinch run 12 |
+| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.207 ns, hold +0.095 ns; flat across both levels in all four modes: setup +0.071 ns, hold +0.095 ns | release 1.1 build (equal to fold_part run 11 and hawfinch run 12); `make flat-timing` in the release 1.1 build, 8 runs |
+| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | release 1.1 build, hawfinch run 12 |
 | Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.086 to +0.143 ns of the top's clk_core mean at slow | fold_part run 11, hawfinch run 11 (`make targets-clock`) |
-| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 660, 39 | sign-off bench, hawfinch run 12 (`make targets-bench`) |
-| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 4.41 mV (0.37%), VDD 2.90 mV (0.24%), VDD_ACQ 2.57 mV (0.21%); partition VSS 0.548 mV (0.046%), VDD_ACQ 0.453 mV | hawfinch run 12, fold_part run 11 |
-| Power | | 112.26 mW at the top, each partition 20.72 mW | hawfinch run 12, partition sign-off with the bench of `2ba2d6b` |
-| Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, runs 11 |
-| DRC and LVS | clean, no waiver | clean at both levels | fold_part run 11, hawfinch run 12 |
+| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 660, 39 | sign-off bench in the release 1.1 build at both levels; hawfinch run 12 (`make targets-bench`) |
+| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 4.41 mV (0.37%), VDD 2.90 mV (0.24%), VDD_ACQ 2.57 mV (0.21%); partition VSS 0.548 mV (0.046%), VDD_ACQ 0.453 mV | release 1.1 build (equal to hawfinch run 12 and fold_part run 11) |
+| Power | | 112.26 mW at the top, each partition 20.72 mW | release 1.1 build |
+| Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, release 1.1 build |
+| DRC and LVS | clean, no waiver | clean at both levels, and at the release bars | release 1.1 build |
 | Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass (four gates at 200.5 to 209.4, within 220) | hawfinch run 12, `make antenna` |
-| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` on the run 12 netlists |
-| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 12 netlists |
-| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the run 12 netlists |
-| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level; coverage top 98.4% lines and 97.3% branches; mutants at the default seed: top 29 of 30 and control 17 of 20, partition 26 of 30; top seeds 2 and 3 pass; at seed 1 the top fails (25 of 30) and the partition passes (27 of 30) | hawfinch run 12, partition sign-off with the bench of `2ba2d6b`, runs/mutant_seeds.rst |
+| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` in the release 1.1 build |
+| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` in the release 1.1 build |
+| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` in the release 1.1 build |
+| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level; coverage top 98.4% lines and 97.3% branches, partition 99.6% and 97.1%; mutants at the default seed: top 29 of 30 and control 17 of 20, partition 26 of 30 and 15 of 20; seeds 2 and 3 pass at both levels; at seed 1 the top fails (25 of 30) and the partition passes (27 of 30) | release 1.1 build; runs/mutant_seeds.rst for the seeds |
 
 ## Status
 
 Closed:
 
+- Release 1.1 from a clean checkout of `b736cff` (runs/release_1_1.rst):
+  `make signoff` gives `SIGNOFF PASS` at both levels, and `signoff run
+  --release` passes at both levels on the same databases, with the bridge
+  fix in the RTL. Its own checks of scan, power sequences, BIST and flat
+  timing pass; the later own checks had not finished when this was written.
 - Top run 12 (runs/hawfinch_12_bridge.rst): the bridge fix of `2ba2d6b`.
   A core access in flight during a core reset of any length now ends with
   ERROR and never executes. The top's sign-off passes on the rebuilt top. The
@@ -88,16 +94,15 @@ Open:
   but its proof does not finish. The others show only as power, idle macro
   pins, write-through reads, or one cycle of BIST timing, which the
   interface document does not specify.
-- Run 12 is not a clean-checkout build, and no release has been made from
-  it. On the run 12 databases the stricter antenna deck passes (highest
-  ratio 209.4) and `flat-timing` had passed four of eight runs (setup
-  +0.071 ns, hold +0.095 ns), while its other runs, `upf-check-final`,
-  `targets-floorplan`, `targets-layout`, `targets-clock`,
-  `boundary-compare` and `handoff-files` had not finished when these
-  figures were written. Their last results are on run 11.
-- After detailed routing and before repair, the top starts 0.59 ns short in
-  run 12 (1.1 ns in run 11). The worst endpoint is the FIFO port clock's
-  gate. Two repair rounds close it.
+- After detailed routing and before repair, the top starts 0.59 ns short
+  (release 1.1 build, as in run 12), beyond the 0.2 ns that the closure plan
+  aims for, and two repair rounds close it. Run 13
+  (runs/hawfinch_13_layer_rc.rst) traced the cause to the platform's wire
+  table, which gives Metal5 less than half the capacitance that the
+  extraction gives it (`make hawfinch-layer-rc-fit`). With the fitted values
+  (`TOP_LAYER_RC = fit`, not the default) the start was -0.372 ns, and the
+  worst endpoint moved to the configuration copy into a partition. That run
+  was not signed off, and the release keeps the platform's table.
 - The RTL differs from the interface document in six cases listed
   under Known deviations in doc/interface.rst.
 - Partition views are optimistic at the partition's inputs by up to 0.244 ns
