@@ -212,13 +212,16 @@ hawfinch-check: $(HAWFINCH_RESULTS)/3_3_place_gp.odb
 # Parasitics of the final database at each corner, for the views
 HAWFINCH_FINAL_SPEF = $(HAWFINCH_WORK)/objects/6_final_slow.spef
 
-# Each routing layer's capacitance per um fitted to the final extraction at slow, beside the
-# platform's table (flow/hawfinch/layer_rc.tcl)
+# Each routing layer's capacitance per um fitted to the final extraction at each corner, beside
+# the platform's table (flow/hawfinch/layer_rc.tcl); flow/lib/extract.tcl writes the three
+# corners' SPEF in one run
 .PHONY: hawfinch-layer-rc-fit
 hawfinch-layer-rc-fit: $(HAWFINCH_RESULTS)/6_final.odb $(HAWFINCH_FINAL_SPEF) scripts/layer_lengths.py scripts/layer_rc_fit.py
 	mkdir -p $(HAWFINCH_REPORTS)
 	openroad -python -exit scripts/layer_lengths.py $(HAWFINCH_RESULTS)/6_final.odb $(HAWFINCH_REPORTS)/layer_lengths.csv
-	python3 scripts/layer_rc_fit.py $(HAWFINCH_REPORTS)/layer_lengths.csv $(HAWFINCH_FINAL_SPEF) > $(HAWFINCH_REPORTS)/layer_rc_fit.txt
+	for corner in slow typ fast; do echo "corner $$corner"; \
+	  python3 scripts/layer_rc_fit.py $(HAWFINCH_REPORTS)/layer_lengths.csv \
+	  $(HAWFINCH_WORK)/objects/6_final_$$corner.spef || exit 1; done > $(HAWFINCH_REPORTS)/layer_rc_fit.txt
 	cat $(HAWFINCH_REPORTS)/layer_rc_fit.txt
 
 $(HAWFINCH_FINAL_SPEF): $(HAWFINCH_RESULTS)/6_final.odb flow/lib/extract.tcl
