@@ -490,19 +490,20 @@ When you use the files, note the following:
 Open items
 ----------
 
-Both levels pass their sign-off. The partition passes on the databases of
-partition run 11 with the bench of commit ``2ba2d6b``. The top passes in top
-run 12, which was built again after the bridge fix: setup +0.207 ns at slow,
-hold +0.095 ns at fast. Release 1.0 (a clean-checkout ``make signoff`` and
-``signoff run --release`` at both levels) was made from the RTL before that
-fix. No release has been made from run 12.
+Both levels pass their sign-off. Release 1.1, a ``make signoff`` and
+``signoff run --release`` at both levels from a clean checkout of ``b736cff``
+(RTL of ``2ba2d6b``, with the bridge fix), repeats the figures of partition
+run 11 and top run 12: at the top, setup +0.207 ns at slow and hold
++0.095 ns at fast. Release 1.0 was made from the RTL before that fix.
 
 * The LEF blocks every layer over the whole outline, the south-east
   keep-out included, so the VDD_ACQ supply clamp cannot yet be placed there
   against this view.
 * The partition's Liberty views are optimistic at its inputs by up to
-  0.244 ns at setup, and by 0.385 ns on ``rst_n`` (``make boundary-compare``
-  on top run 11). Use flat timing, or keep that margin, where a path enters a
-  partition.
+  0.174 ns at setup on the functional inputs (``dw_stream``), 0.391 ns on
+  ``rst_n`` and 0.467 ns on ``scan_in[2]`` (``make boundary-compare`` on the
+  release 1.1 build, instance ``u_fold2`` in mode acq), where the flat slack
+  is still +0.886 ns. Use flat timing, or keep that margin, where a path
+  enters a partition.
 * The RTL differs from the interface document in the cases listed
   under Known deviations there.

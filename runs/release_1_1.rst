@@ -12,7 +12,9 @@ slower than in release 1.0 because other runs shared the machine (the
 partition's mutant draws at seeds 2 and 3 with four threads, and from 01:45
 the top flow of run 13 with four threads). The partition's sign-off
 (``-j 6``) ran beside the top's flow, and the project's own checks ran
-beside the top's sign-off (``-j 6``). ``make signoff`` had not exited when this record was written, because its last own checks were still running (see below).
+beside the top's sign-off (``-j 6``). ``make signoff`` was stopped at 04:33,
+during its stricter antenna deck, when that session ended; the own checks that
+it had not reached were run on the same build the next morning (see below).
 
 The release bars were applied on the same databases from the same clone:
 ``signoff run signoff/fold_part.toml --release -j 6`` from 00:59 to 01:32,
@@ -108,14 +110,40 @@ failing on its bad input as it must. Lines from the log:
    flat-timing-partial-fails: PASS
    flat-timing-fails: PASS, the run without the partition's parasitics failed on them
 
-Still running when this was written, in this order: ``antenna`` (the
-stricter deck, started 04:09), ``antenna-fails``, ``upf-check-final``,
-``upf-check-fails``, ``targets-floorplan``, ``targets-layout`` and its twin,
-``targets-clock`` and its twin, ``boundary-compare``, ``handoff-files`` and
-its twin, then ``targets-bench`` and its twin. Their results on this build
-are not recorded here. On the run 12 databases, whose figures this build
-repeats, the stricter antenna deck passed (highest ratio 209.4) and
-``targets-bench`` passed (500, 660, 39); the others last passed on run 11.
+``make signoff`` was stopped at 04:33 on 2026-12-24, during the stricter
+antenna deck. From 05:02 the same day, on the same clone and build folder,
+the own checks that it had not finished were run one after another with
+``make CHECK`` in the order of ``make signoff`` (``antenna``,
+``antenna-fails``, ``upf-check-final``, ``upf-check-fails``,
+``targets-floorplan``, ``targets-layout`` and its twin, ``targets-clock`` and
+its twin, ``boundary-compare``, ``handoff-files`` and its twin,
+``targets-bench`` and its twin). None rebuilt a stage of either flow. All
+passed, each twin failing on its bad input as it must:
+
+.. code-block:: text
+
+   antenna: deck finished in 1787 s
+   antenna_check: PASS, 16 items, 4 gates between the deck's limit and the tolerance
+     (Ant.b_Metal4 209.4 at two gates near (1901, 1210) um, 200.5 at two near (2447, 1634) um)
+   antenna-fails: PASS, the bare wire and the wire with its diode on Metal3 were flagged (497.1)
+   upf-check-final: PASS, both levels
+   upf-check-fails: PASS (4 misses in the bad names, the bad supply port)
+   targets-floorplan: FLOORPLAN PASS at both levels
+   targets-layout: LAYOUT PASS (channels 30.00 um, spine 53.3%, five taps a net, keep-out empty)
+   targets-layout-fails: PASS, every bad item was caught
+   targets-clock: PASS (partition port registers -0.076 to +0.190 ns from the top's mean at slow)
+   targets-clock-fails: PASS, the late partition and the missing corner were caught
+   boundary-compare: input setup view +1.354, flat +0.886 ns (scan_in[2], -0.467);
+     rst_n -0.391; hold: largest difference -0.063 ns at scan_out[3]
+   handoff-files: wrote build/handoff/manifest.txt, 27 files, commit b736cff, tree clean
+   handoff-files-fails: PASS, the empty LEF and the view from the nominal parasitics were rejected
+   targets-bench: PASS, 3 figures (500, 660, 39)
+   targets-bench-fails: PASS, all three figures were caught
+
+With these, every own check of ``make signoff`` has passed on the release
+1.1 build. ``make signoff`` itself did not run to its last line in one
+piece, so the line "no run or check failed" was never printed; the checks
+above stand in for its second half.
 
 Not covered
 -----------

@@ -13,15 +13,16 @@ switchable rail VDD_ACQ, which is turned off once the terminal tracks.
 Release 1.1 is made, with the bridge fix. One `make signoff` on a clean
 clone of `b736cff` (RTL `2ba2d6b`) rebuilt both levels from an empty build
 folder and gave `SIGNOFF PASS` at the partition (31 checks) and at the top
-(32 checks), with `signoff/pending` empty. The own checks in `make signoff`
-that had finished when this was written (scan, the four power sequences,
-BIST and flat timing, each with its twin) pass; the stricter antenna deck,
-UPF, the `targets-*` checks, the boundary comparison and the hand-off were
-still running, and their results on this build are not recorded.
-`signoff run --release` then passed at both levels on the same databases,
-and its `record` check found every figure equal to runs/signoff.csv. The
-figures below come from that build (runs/release_1_1.rst); they equal those
-of partition run 11 and top run 12, whose records give the detail.
+(32 checks), with `signoff/pending` empty. Every own check of `make signoff`
+passed on that build, each with its twin failing on its bad input: scan,
+the four power sequences, BIST and flat timing within that `make signoff`,
+and the stricter antenna deck, UPF, the `targets-*` checks, the boundary
+comparison and the hand-off in a second sitting on the same build, after the
+first was stopped during the antenna deck. `signoff run --release` then
+passed at both levels on the same databases, and its `record` check found
+every figure equal to runs/signoff.csv. The figures below come from that
+build (runs/release_1_1.rst); they equal those of partition run 11 and top
+run 12, whose records give the detail.
 
 Release 1.0 (`cd6292b`, runs/release_1_0.rst) holds the RTL from before the
 bridge fix. After release 1.1, top run 13 (runs/hawfinch_13_layer_rc.rst)
@@ -35,13 +36,13 @@ experiment, and the release keeps the platform's table.
 |---|---|---|---|
 | Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.207 ns, hold +0.095 ns; flat across both levels in all four modes: setup +0.071 ns, hold +0.095 ns | release 1.1 build (equal to fold_part run 11 and hawfinch run 12); `make flat-timing` in the release 1.1 build, 8 runs |
 | `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | release 1.1 build, hawfinch run 12 |
-| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.086 to +0.143 ns of the top's clk_core mean at slow | fold_part run 11, hawfinch run 11 (`make targets-clock`) |
-| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 660, 39 | sign-off bench in the release 1.1 build at both levels; hawfinch run 12 (`make targets-bench`) |
+| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.076 to +0.190 ns of the top's clk_core mean at slow | release 1.1 build (`make targets-clock`) |
+| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 660, 39 | sign-off bench in the release 1.1 build at both levels (`make targets-bench`) |
 | Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 4.41 mV (0.37%), VDD 2.90 mV (0.24%), VDD_ACQ 2.57 mV (0.21%); partition VSS 0.548 mV (0.046%), VDD_ACQ 0.453 mV | release 1.1 build (equal to hawfinch run 12 and fold_part run 11) |
 | Power | | 112.26 mW at the top, each partition 20.72 mW | release 1.1 build |
 | Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, release 1.1 build |
 | DRC and LVS | clean, no waiver | clean at both levels, and at the release bars | release 1.1 build |
-| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass (four gates at 200.5 to 209.4, within 220) | hawfinch run 12, `make antenna` |
+| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass (four gates at 200.5 to 209.4, within 220) | release 1.1 build, `make antenna` (as in hawfinch run 12) |
 | Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` in the release 1.1 build |
 | Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` in the release 1.1 build |
 | Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` in the release 1.1 build |
@@ -54,8 +55,8 @@ Closed:
 - Release 1.1 from a clean checkout of `b736cff` (runs/release_1_1.rst):
   `make signoff` gives `SIGNOFF PASS` at both levels, and `signoff run
   --release` passes at both levels on the same databases, with the bridge
-  fix in the RTL. Its own checks of scan, power sequences, BIST and flat
-  timing pass; the later own checks had not finished when this was written.
+  fix in the RTL. Every own check of `make signoff` passes on that build,
+  the last ones (antenna deck to hand-off) in a second sitting.
 - Top run 12 (runs/hawfinch_12_bridge.rst): the bridge fix of `2ba2d6b`.
   A core access in flight during a core reset of any length now ends with
   ERROR and never executes. The top's sign-off passes on the rebuilt top. The
@@ -105,10 +106,11 @@ Open:
   was not signed off, and the release keeps the platform's table.
 - The RTL differs from the interface document in six cases listed
   under Known deviations in doc/interface.rst.
-- Partition views are optimistic at the partition's inputs by up to 0.244 ns
-  at setup (0.385 ns on `rst_n`), because derates do not reach inside a
-  Liberty view (`make boundary-compare` on run 11); the flat slacks are
-  positive.
+- Partition views are optimistic at the partition's inputs by up to 0.174 ns
+  at setup on functional inputs, 0.391 ns on `rst_n` and 0.467 ns on
+  `scan_in[2]`, because derates do not reach inside a Liberty view (`make
+  boundary-compare` on the release 1.1 build); the flat slacks are positive
+  (+0.886 ns on `scan_in[2]`).
 - The LEF of the top blocks the south-east keep-out, which is reserved for
   the VDD_ACQ supply clamp.
 - The four-state runs model power-off as unknown state and outputs, with no
