@@ -81,7 +81,8 @@ ci:
 	$(MAKE) --no-print-directory flat-timing-partial-fails
 	$(MAKE) --no-print-directory handoff-files-fails
 	$(MAKE) --no-print-directory sdc-exceptions-fails
-	@echo "ci: 14 passed, 0 failed"
+	$(MAKE) --no-print-directory lef-keepout-fails
+	@echo "ci: 15 passed, 0 failed"
 
 # Every level from a clean checkout to GDS, then the full sign-off of each and the project's own
 # checks on the final netlists. Every check runs, and the target fails if any of them failed.
@@ -95,7 +96,7 @@ OWN_CHECKS := fold_part-route-clock hawfinch-route-clock scan-trace scan-check s
   four-state-clocks-fails bist-netlist bist-netlist-fails flat-timing flat-timing-fails \
   antenna antenna-fails upf-check-final upf-check-fails targets-floorplan targets-layout \
   targets-layout-fails targets-clock targets-clock-fails boundary-compare handoff-files \
-  handoff-files-fails
+  handoff-files-fails lef-keepout-fails
 OWN_CHECKS_AFTER_SIGNOFF := targets-bench targets-bench-fails
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1) \
   > $(BUILD)/signoff/$(1).log 2>&1

@@ -75,8 +75,8 @@ so that the root of its tree lies at the centre of its sinks.
 
 A keep-out of 200 x 200 um fills the south-east corner (x = 2503.36 to
 2703.36 um, y = 0 to 200 um). It is reserved for the VDD_ACQ supply clamp.
-``make targets-layout`` found no instance, pin or wire in it on the run 11
-database (top run 11).
+``make targets-layout`` found no instance, pin or wire in it on the release
+1.1 build, as on top run 11.
 
 Supplies
 --------
@@ -485,7 +485,14 @@ When you use the files, note the following:
   timing run must turn each diode pin into an inner node of its net, as
   ``make flat-timing`` does, or the nets routed through a diode fall apart.
 * The LEF obstructs every layer from Metal1 to TopMetal2 over the whole
-  outline, the keep-out included. Connect supplies at the taps only.
+  outline except the south-east keep-out. ``make hawfinch-views`` writes it
+  with ``write_abstract_lef -bloat_occupied_layers`` and then opens the
+  keep-out with ``scripts/lef_keepout.py``, which splits each obstruction
+  around the keep-out of scripts/layout_targets.toml, the table that ``make
+  targets-layout`` checks the final database against, and refuses a LEF with
+  a pin in the keep-out (``make lef-keepout-fails``). The LEF of release 1.1
+  was written before that step and obstructs the keep-out too. Connect
+  supplies at the taps only.
 
 Open items
 ----------
@@ -496,9 +503,11 @@ Both levels pass their sign-off. Release 1.1, a ``make signoff`` and
 run 11 and top run 12: at the top, setup +0.207 ns at slow and hold
 +0.095 ns at fast. Release 1.0 was made from the RTL before that fix.
 
-* The LEF blocks every layer over the whole outline, the south-east
-  keep-out included, so the VDD_ACQ supply clamp cannot yet be placed there
-  against this view.
+* The LEF of release 1.1 blocks every layer over the whole outline, the
+  south-east keep-out included. The flow's views open the keep-out from the
+  commit that added ``scripts/lef_keepout.py`` on, which no release has
+  carried yet. Run on a copy of the release 1.1 LEF, the script opened the
+  keep-out in all seven obstruction layers.
 * The partition's Liberty views are optimistic at its inputs by up to
   0.174 ns at setup on the functional inputs (``dw_stream``), 0.391 ns on
   ``rst_n`` and 0.467 ns on ``scan_in[2]`` (``make boundary-compare`` on the

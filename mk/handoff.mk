@@ -56,6 +56,21 @@ handoff-files-fails:
 	else echo "handoff-files-fails: FAIL, the nominal view failed for another reason"; \
 	  tail -3 $(HANDOFF_FAILS_WORK)/nominal.log; exit 1; fi
 
+# The top's LEF opens the south-east keep-out (scripts/lef_keepout.py, in hawfinch-views); the
+# script must refuse a LEF with a pin in the keep-out and one whose obstruction it cannot split
+.PHONY: lef-keepout-fails
+lef-keepout-fails:
+	mkdir -p $(HANDOFF_FAILS_WORK)
+	@for case in pin:"pin clamp_en has a shape in the keep-out" polygon:"OBS statement not understood"; do \
+	  name=$${case%%:*}; expect=$${case#*:}; \
+	  if python3 scripts/lef_keepout.py tests/cases/lef_keepout_$$name.lef --targets scripts/layout_targets.toml \
+	      --level hawfinch --output $(HANDOFF_FAILS_WORK)/lef_keepout_$$name.lef > $(HANDOFF_FAILS_WORK)/lef_keepout_$$name.log 2>&1; then \
+	    echo "lef-keepout-fails: FAIL, tests/cases/lef_keepout_$$name.lef passed"; exit 1; \
+	  elif grep "^lef_keepout: FAIL .*$$expect" $(HANDOFF_FAILS_WORK)/lef_keepout_$$name.log; then :; \
+	  else echo "lef-keepout-fails: FAIL, tests/cases/lef_keepout_$$name.lef failed for another reason"; \
+	    tail -3 $(HANDOFF_FAILS_WORK)/lef_keepout_$$name.log; exit 1; fi; done
+	@echo "lef-keepout-fails: PASS, the pin in the keep-out and the polygon obstruction were refused"
+
 # Boundary of one partition instance at the top, timed once through the partition's Liberty
 # view, as the top's flow sees it, and once through its netlist and parasitics. Both read the
 # top's parasitics with the diode pins joined, as flat timing does.

@@ -230,8 +230,10 @@ HAWFINCH_OWN_VIEWS = $(HAWFINCH_WORK)/views
 
 .PHONY: hawfinch-views
 hawfinch-views: $(HAWFINCH_RESULTS)/6_final.odb $(HAWFINCH_FINAL_SPEF) constraints/hawfinch_acq.sdc \
-    flow/lib/session.tcl flow/lib/abstract.tcl
+    flow/lib/session.tcl flow/lib/abstract.tcl scripts/lef_keepout.py scripts/layout_targets.toml
 	mkdir -p $(HAWFINCH_OWN_VIEWS)
 	$(foreach corner,slow typ fast,$(HAWFINCH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$(corner) SESSION_ODB=6_final.odb \
 	  SESSION_MODE=acq SESSION_CORNER=$(corner) VIEWS_DIR=$(abspath $(HAWFINCH_OWN_VIEWS)) &&) true
+	python3 scripts/lef_keepout.py $(HAWFINCH_OWN_VIEWS)/hawfinch.lef --targets scripts/layout_targets.toml \
+	  --level hawfinch | tee $(HAWFINCH_WORK)/logs/lef_keepout.log

@@ -111,8 +111,10 @@ Open:
   `scan_in[2]`, because derates do not reach inside a Liberty view (`make
   boundary-compare` on the release 1.1 build); the flat slacks are positive
   (+0.886 ns on `scan_in[2]`).
-- The LEF of the top blocks the south-east keep-out, which is reserved for
-  the VDD_ACQ supply clamp.
+- The LEF of release 1.1 blocks the south-east keep-out, which is reserved
+  for the VDD_ACQ supply clamp. The top's views now open it
+  (`scripts/lef_keepout.py` in `make hawfinch-views`, with its twin `make
+  lef-keepout-fails`); no release has carried that yet.
 - The four-state runs model power-off as unknown state and outputs, with no
   supply simulation.
 
@@ -127,7 +129,9 @@ It runs the model self-test, the scan trace's self-test on small netlists,
 constraint, macro, supply and floorplan checks (and a known bad floorplan that
 must fail), the partition's views from its placed database, and
 `signoff run --early` on the partition's placed database and on the top's
-synthesized netlist.
+synthesized netlist, the UPF read of both levels, and the twins that must
+fail on bad inputs: UPF names, flat timing with partial parasitics, the
+hand-off manifest, the SDC exceptions and the top LEF's keep-out step.
 
 Other targets:
 
@@ -136,7 +140,7 @@ Other targets:
 | `make fold_part-place`, `fold_part-timing` | partition through placement, placement timing per mode |
 | `make fold_part-route`, `fold_part-gds`, `fold_part-views` | routed partition, GDS, LEF and Liberty views |
 | `make hawfinch-place`, `hawfinch-place-timing`, `hawfinch-ir-estimate` | top through placement, timing, IR estimate |
-| `make hawfinch-route`, `hawfinch-gds`, `hawfinch-views` | routed top, GDS, the top's own LEF and Liberty views |
+| `make hawfinch-route`, `hawfinch-gds`, `hawfinch-views` | routed top, GDS, the top's own LEF (the south-east keep-out left open) and Liberty views |
 | `make fold_part-route-clock`, `hawfinch-route-clock` | insertion delay and skew at the registers and port registers, each corner |
 | `make scan-check`, `four-state`, `bist-netlist`, `flat-timing` | the project's own checks on the final netlists; each has a `-fails` twin that must catch a bad input |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels in `build/handoff` |
