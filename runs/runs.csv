@@ -25,3 +25,4 @@ hawfinch_10,hawfinch,route,-0.417,-1.639,-0.007,0,0,556440,full sign-off: DRC, L
 hawfinch_11,hawfinch,route,0.023,0.000,0.067,0,0,560334,flow from synthesis with clk_core timed as sign-off does (read pointer bound no longer widened by the scan swap); full sign-off SIGNOFF PASS, 31 checks
 hawfinch_12,hawfinch,route,0.207,0.000,0.095,0,0,553940,"bridge fix (core side held down until the bus side has seen a core reset) and a second repair round that reroutes the cut nets globally; full sign-off SIGNOFF PASS, 31 checks with record written"
 hawfinch_13,hawfinch,route,-0.372,,-0.026,,,,"experiment: wire capacitance fitted to the extraction (TOP_LAYER_RC = fit), four threads; figures after detailed routing and before repair (platform table: -0.589 / +0.046); not signed off"
+hawfinch_14,hawfinch,route,0.135,0.000,0.078,0,0,560042,"option TOP_LAYER_RC = fit: wire capacitance fitted at each corner and setup repair to +0.2 ns before routing; -0.152 / +0.040 ns after detailed routing before repair, one repair round; full sign-off SIGNOFF PASS, 31 checks; the stricter antenna deck fails (six gates at 237 to 253), so not the default; partition of the release 1.1 build"

@@ -77,14 +77,20 @@ export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
 export POST_TAPCELL_TCL = $(BLOCK_DIR)/clamps.tcl
 
 # Wire estimates
-# The top's own wire capacitances, fitted to its extraction at each corner
-# (flow/hawfinch/layer_rc.tcl), from the floorplan on. TOP_LAYER_RC = platform gives the
-# platform's table, which estimates Metal5 at less than half of its extracted capacitance at
-# slow. This block is outside the sections that restart the flow, so give a run with the
-# platform's table its own HAWFINCH_WORK.
-TOP_LAYER_RC ?= fit
+# The platform's wire table by default. With TOP_LAYER_RC = fit, the top's own wire
+# capacitances fitted to its extraction at each corner (flow/hawfinch/layer_rc.tcl), from the
+# floorplan on, and setup repaired to +0.2 ns on estimates after the tree and at global routing:
+# with the fitted table the worst path of run 13 still read 0.41 ns better on global routing's
+# estimate than on the extraction after detailed routing, from per-net errors of up to a third
+# on weak drivers with slews of 0.6 to 1 ns, which no table removes. Run 14 with this option
+# started detailed routing at -0.152 ns (-0.589 with the platform's table) and signed off,
+# but the stricter antenna deck found six gates at three places over 220
+# (runs/hawfinch_14_corner_rc.rst), so it is not yet the default. This block is outside the
+# sections that restart the flow, so give such a run its own HAWFINCH_WORK.
+TOP_LAYER_RC ?= platform
 ifeq ($(TOP_LAYER_RC),fit)
 export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/layer_rc.tcl
+export SETUP_SLACK_MARGIN = 0.2
 endif
 
 # Power
@@ -115,11 +121,6 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
-# Repair setup to +0.2 ns on estimates, after the tree and at global routing. With the fitted
-# table the worst path (the configuration copy into partition 3) still read 0.41 ns better on
-# global routing's estimate than on the extraction after detailed routing (run 13): per-net
-# errors of up to a third on weak drivers with slews of 0.6 to 1 ns, which no table removes.
-export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
 # Signals route up to TopMetal1; TopMetal2 carries power only. Global routing gets 60 rounds
