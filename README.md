@@ -27,8 +27,12 @@ run 12, whose records give the detail.
 Release 1.0 (`cd6292b`, runs/release_1_0.rst) holds the RTL from before the
 bridge fix. After release 1.1, top run 13 (runs/hawfinch_13_layer_rc.rst)
 traced the top's setup miss at detailed routing to the platform's wire
-capacitance on Metal5 and tried the fitted values; that run is an
-experiment, and the release keeps the platform's table.
+capacitance on Metal5. Top run 14 (runs/hawfinch_14_corner_rc.rst) tried
+the flow option `TOP_LAYER_RC = fit` (fitted capacitance at each corner,
+setup repair with a 0.2 ns margin before routing): it started detailed
+routing at -0.152 ns and gave `SIGNOFF PASS` at the top, but the stricter
+antenna deck failed on its GDS, so the option is not the default and the
+release keeps the platform's table.
 
 ## Targets and results
 
@@ -95,15 +99,18 @@ Open:
   but its proof does not finish. The others show only as power, idle macro
   pins, write-through reads, or one cycle of BIST timing, which the
   interface document does not specify.
-- After detailed routing and before repair, the top starts 0.59 ns short
-  (release 1.1 build, as in run 12), beyond the 0.2 ns that the closure plan
-  aims for, and two repair rounds close it. Run 13
-  (runs/hawfinch_13_layer_rc.rst) traced the cause to the platform's wire
-  table, which gives Metal5 less than half the capacitance that the
-  extraction gives it (`make hawfinch-layer-rc-fit`). With the fitted values
-  (`TOP_LAYER_RC = fit`, not the default) the start was -0.372 ns, and the
-  worst endpoint moved to the configuration copy into a partition. That run
-  was not signed off, and the release keeps the platform's table.
+- After detailed routing and before repair, the default top flow starts
+  0.59 ns short (release 1.1 build, as in run 12), beyond the 0.2 ns that
+  the closure plan aims for, and two repair rounds close it. The cause is
+  the platform's wire table, which gives Metal5 less than half of its
+  extracted capacitance (run 13, `make hawfinch-layer-rc-fit`). With the
+  option `TOP_LAYER_RC = fit` (each corner's capacitance fitted, setup
+  repaired to +0.2 ns before routing), run 14 started at -0.152 ns, needed
+  one repair round and gave `SIGNOFF PASS` at the top (setup +0.135 ns,
+  hold +0.078 ns). Its GDS fails the stricter antenna deck at six gates
+  (Metal4 ratios 237 to 253 against 220): four inside partitions 1 and 3
+  behind their pins at x = 1452 um, two in the spine. Until those have
+  diodes that the deck counts, the option is not the default.
 - The RTL differs from the interface document in six cases listed
   under Known deviations in doc/interface.rst.
 - Partition views are optimistic at the partition's inputs by up to 0.174 ns
@@ -141,6 +148,7 @@ Other targets:
 | `make fold_part-route`, `fold_part-gds`, `fold_part-views` | routed partition, GDS, LEF and Liberty views |
 | `make hawfinch-place`, `hawfinch-place-timing`, `hawfinch-ir-estimate` | top through placement, timing, IR estimate |
 | `make hawfinch-route`, `hawfinch-gds`, `hawfinch-views` | routed top, GDS, the top's own LEF (the south-east keep-out left open) and Liberty views |
+| `make hawfinch-layer-rc-fit` | each routing layer's capacitance per um fitted to the top's final extraction at each corner, beside the platform's table |
 | `make fold_part-route-clock`, `hawfinch-route-clock` | insertion delay and skew at the registers and port registers, each corner |
 | `make scan-check`, `four-state`, `bist-netlist`, `flat-timing` | the project's own checks on the final netlists; each has a `-fails` twin that must catch a bad input |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels in `build/handoff` |
