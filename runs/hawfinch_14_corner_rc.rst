@@ -215,15 +215,18 @@ signoff`` runs them, from 07:00 to 08:58. All passed except ``antenna``:
    lef-keepout-fails: PASS
    targets-bench: PASS, 3 figures; targets-bench-fails: PASS
 
-Two of the six gates lie in ``u_fold3`` and two in ``u_fold1``, about 17 um
-inside the partition's edge, behind the pins at x = 1452 um, where
-``scan_in[1]``, ``scan_in[2]`` and ``ev_time[3]`` enter (the nets were not
-told apart in this run). The last two are top cells in the spine at
-(1901.2, 1209.7) um, the place of release 1.1's highest ratio (209.4, within
-220). The partition's abstract carries no antenna values, so the flow's own
-antenna repair cannot see the gates inside the partition, and the
-rerouting of this run lengthened the Metal4 that reaches them. This is the
-miss that ``make antenna`` exists to catch; it was not repaired in this run.
+Read on the final databases after the run (the nearest input pins to each
+marker): four of the six gates are the input of the partition's hold delay
+cell ``hold7709`` (``sg13g2_dlygate4sd3_1``) on ``scan_in[1]``, in
+``u_fold3`` and in ``u_fold1``, about 17 um inside the partition's edge
+behind the pin at x = 1452 um. The other two lie inside the FIFO SRAM
+macro at (1901.2, 1209.7) um, about 48 um from its address pins
+(``A_ADDR[2]``, ``A_BIST_ADDR[2]``; which pin was not told apart), the place
+of release 1.1's highest ratio (209.4, within 220). Neither the partition's
+abstract nor the SRAM's LEF carries antenna values, so the flow's own
+antenna repair cannot see these gates, and the rerouting of this run
+lengthened the Metal4 that reaches them. This is the miss that ``make
+antenna`` exists to catch; it was not repaired in this run.
 
 Not covered
 -----------

@@ -108,9 +108,10 @@ Open:
   repaired to +0.2 ns before routing), run 14 started at -0.152 ns, needed
   one repair round and gave `SIGNOFF PASS` at the top (setup +0.135 ns,
   hold +0.078 ns). Its GDS fails the stricter antenna deck at six gates
-  (Metal4 ratios 237 to 253 against 220): four inside partitions 1 and 3
-  behind their pins at x = 1452 um, two in the spine. Until those have
-  diodes that the deck counts, the option is not the default.
+  (Metal4 ratios 237 to 253 against 220): the hold delay cell on
+  `scan_in[1]` inside partitions 1 and 3, and an address input inside the
+  FIFO SRAM. Until those nets have diodes that the deck counts, the option
+  is not the default.
 - The RTL differs from the interface document in six cases listed
   under Known deviations in doc/interface.rst.
 - Partition views are optimistic at the partition's inputs by up to 0.174 ns
