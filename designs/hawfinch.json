@@ -80,16 +80,16 @@
     "plusargs": [
       "+test=workload",
       "+test=dwell",
-      "+test=track",
-      "+test=power",
+      "+test=track+track_leave+track_leave_late",
+      "+test=power+timeout_write+power_redo",
       "+test=reset_ro+reset_core",
-      "+test=ahb+reset_ahb",
-      "+test=bist",
+      "+test=ahb+reset_ahb+read_reset",
+      "+test=bist+bist_power",
       "+test=edges",
       "+test=hypotheses",
-      "+test=dwell_cut",
+      "+test=dwell_cut+loop_abort",
       "+test=frame_cut",
-      "+test=commit_mid"
+      "+test=commit_mid+copy_commit"
     ]
   },
   "spec": "doc/interface.rst",

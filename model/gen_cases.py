@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hawfinch-PAT testbench cases"""
 
+import argparse
 import copy
 import math
 import random
@@ -1215,6 +1216,102 @@ def gen_commit_mid(num_hyp):
     case.save()
 
 
+def gen_copy_commit(num_hyp):
+    """CFG_COMMIT landing during the configuration copy of a power-up.
+
+    Set A, from the setup, has a threshold above any peak. Set B lowers it and
+    doubles the period of the last local hypothesis of partition 1, which then
+    matches the beacon's. The writes of segment 0 turn the shadow registers
+    into set B, and those of segment 1 into set A again. Segment 0 holds the
+    first dwell's events and set B's result, segment 1 set A's result on the
+    same events. The copy sends the threshold first, so a copy cut by the
+    commit leaves set A's threshold with set B's words from some point on, and
+    each such mix must give a result that neither set gives.
+    """
+    rng = random.Random(0x4857_0010)
+    case = Case("copy_commit")
+    ticks = [150.0 + 4.0 * h for h in range(NUM_PART * num_hyp)]
+    moved = 2 * num_hyp - 1
+    ticks[moved] = COPY_TICKS_B / 2
+    block_a = Block(num_hyp=num_hyp)
+    configure(case, block_a, ticks, COPY_THRESHOLD_A, COPY_DWELL_LEN)
+    periods_a = list(block_a.periods)
+    recips_a = list(block_a.recips)
+    periods_b = list(periods_a)
+    recips_b = list(recips_a)
+    periods_b[moved] = period_word(COPY_TICKS_B)
+    recips_b[moved] = recip_word(periods_b[moved])
+    for segment, threshold, periods, recips in ((0, COPY_THRESHOLD_B, periods_b, recips_b),
+                                                (1, COPY_THRESHOLD_A, periods_a, recips_a)):
+        case.write(segment, REG["THRESHOLD"], threshold)
+        case.write(segment, period_addr(moved), periods[moved])
+        case.write(segment, recip_addr(moved), recips[moved])
+
+    block_b = Block(num_hyp=num_hyp)
+    block_b.set_config(periods_b, recips_b, COPY_THRESHOLD_B)
+    sched, _ = beacon_scene(rng, block_b, 900_000, COPY_DWELL_LEN, COPY_TICKS_B, 0.3, (3.3, 4.2),
+                            photons=4.0, background=40)
+
+    def outcome(periods, recips, threshold):
+        trial = Block(num_hyp=num_hyp)
+        trial.set_config(periods, recips, threshold)
+        run_events(trial, sched)
+        trial.dwell_end()
+        return trial.result, trial.result_peak, trial.result_total
+
+    mixes = [outcome(periods_b, recips_b, COPY_THRESHOLD_A),
+             outcome(periods_a, recips_b, COPY_THRESHOLD_A)]
+
+    result = dwell_segment(case, block_b, 0, sched)
+    assert result.above and result.best == moved, (result.best, result.peaks)
+    folded = run_events(block_a, sched)
+    result = block_a.dwell_end()
+    assert not result.above
+    case.expect_segment(1, block_a, FLAG_RESULT | FLAG_COUNT, folded)
+    seen = [(block.result, block.result_peak, block.result_total) for block in (block_b, block_a)]
+    for mix in mixes:
+        assert mix not in seen, (mix, seen)
+    print(f"  {case.name}: set B {seen[0]}, set A {seen[1]}, mixes {mixes}")
+    case.save()
+
+
+def gen_loop_abort(num_hyp):
+    """Dwells whose turnovers lose power-good just before the steering word.
+
+    Segment 0 is a whole dwell. Each odd segment is a dwell whose turnover is
+    aborted, so that its loop step never reaches the integrators, and the
+    power-up after it clears the trackers and banks. Each even segment after
+    it is the first dwell after that power-up.
+    """
+    rng = random.Random(0x4857_000F)
+    case = Case("loop_abort")
+    block = Block(num_hyp=num_hyp)
+    ticks = [200.0 + 5.5 * h for h in range(NUM_PART * num_hyp)]
+    configure(case, block, ticks, 0, ABORT_DWELL_LEN, extra=((REG["GAIN"], 0x2020),))
+    block.set_gain(0x20, 0x20)
+    block.loop = True
+    tag = 1_300_000
+    offsets = [(3.4, 3.7), (5.2, 1.6), (1.8, 5.1), (4.9, 4.6), (2.1, 2.4), (5.6, 3.0), (3.0, 5.7)]
+
+    def scene(index):
+        nonlocal tag
+        sched, tag = beacon_scene(rng, block, tag, ABORT_DWELL_LEN, pick(ticks, 3 * index + 1), 0.35,
+                                  offsets[index], photons=5.0, background=50)
+        tag += 5_000
+        return sched
+
+    assert dwell_segment(case, block, 0, scene(0)).steered
+    for step in range(ABORT_STEPS):
+        segment = 2 * step + 1
+        sched = scene(segment)
+        folded = run_events(block, sched)
+        case.add_events(segment, sched)
+        case.expect_segment(segment, block, FLAG_ABORT | FLAG_COUNT | (FLAG_LOCK if block.lock else 0), folded)
+        block.partition_reset()
+        assert dwell_segment(case, block, segment + 1, scene(segment + 1)).steered
+    case.save()
+
+
 def gen_workload(num_hyp):
     """Setup only: the bench generates the full-rate traffic itself."""
     case = Case("workload")
@@ -1224,6 +1321,12 @@ def gen_workload(num_hyp):
 
 
 SATURATION_STEPS = 40
+COPY_DWELL_LEN = 600
+COPY_TICKS_B = 223.0
+COPY_THRESHOLD_A = (1 << 22) - 1
+COPY_THRESHOLD_B = 4
+ABORT_DWELL_LEN = 800
+ABORT_STEPS = 3
 CUT_RUN = 1100
 LANE_BURST = 272
 LANE_BEACON = 270
@@ -1234,24 +1337,38 @@ SAT_LIFT = 5
 SAT_LIFT_GAP = 1000
 
 
+RUNS = {
+    "workload": gen_workload,
+    "dwell": gen_dwell,
+    "track": gen_track,
+    "power": gen_power,
+    "reset_ro": lambda num_hyp: gen_reset("reset_ro", num_hyp, 0x4857_0005),
+    "reset_core": lambda num_hyp: gen_reset("reset_core", num_hyp, 0x4857_0006),
+    "reset_ahb": lambda num_hyp: gen_reset("reset_ahb", num_hyp, 0x4857_0007),
+    "bist": gen_bist,
+    "edges": gen_edges,
+    "hypotheses": gen_hypotheses,
+    "dwell_cut": gen_dwell_cut,
+    "frame_cut": gen_frame_cut,
+    "commit_mid": gen_commit_mid,
+    "copy_commit": gen_copy_commit,
+    "loop_abort": gen_loop_abort,
+}
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Write the bench's case files for the NUM_HYP of the RTL.")
+    parser.add_argument("runs", nargs="*", metavar="RUN", help="runs to write, every run when none is named")
+    args = parser.parse_args()
+    unknown = sorted(set(args.runs) - set(RUNS))
+    if unknown:
+        parser.error(f"unknown run {', '.join(unknown)}; the runs are {', '.join(RUNS)}")
     num_hyp = read_num_hyp()
     CASES.mkdir(parents=True, exist_ok=True)
     (CASES / "params.hex").write_text(HEADER + f"{num_hyp:08x}\n")
     print(f"gen_cases: NUM_HYP = {num_hyp}")
-    gen_workload(num_hyp)
-    gen_dwell(num_hyp)
-    gen_track(num_hyp)
-    gen_power(num_hyp)
-    gen_reset("reset_ro", num_hyp, 0x4857_0005)
-    gen_reset("reset_core", num_hyp, 0x4857_0006)
-    gen_reset("reset_ahb", num_hyp, 0x4857_0007)
-    gen_bist(num_hyp)
-    gen_edges(num_hyp)
-    gen_hypotheses(num_hyp)
-    gen_dwell_cut(num_hyp)
-    gen_frame_cut(num_hyp)
-    gen_commit_mid(num_hyp)
+    for name in args.runs or RUNS:
+        RUNS[name](num_hyp)
 
 
 if __name__ == "__main__":

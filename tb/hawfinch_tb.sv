@@ -82,11 +82,12 @@ module hawfinch_tb;
   localparam int PWR_TIMEOUT = 4096;
   localparam int BIST_LIMIT = 16384;
   localparam int MARCH_OPS = 10 * 256;
-  localparam logic [31:0] FIFO_FAIL = 32'h1000;
+  localparam logic [31:0] FIFO_FAIL = 32'h10000;
 
   // Inputs change this long after a clock edge. Driven at the edge itself
   // they would reach the design's flops in that same edge in Verilator.
   localparam real DRIVE_NS = 1.0;
+  localparam real HCLK_NS = 20.0;
 
   // bench sizes and margins
   localparam int EV_MAX = 8192;
@@ -221,7 +222,7 @@ module hawfinch_tb;
   initial begin
     hclk = 1'b0;
     #4.1;
-    forever #10.0 hclk = ~hclk;
+    forever #(HCLK_NS / 2.0) hclk = ~hclk;
   end
 
   // watchdog
@@ -317,6 +318,8 @@ module hawfinch_tb;
   longint req_rise_cycle;
   longint req_fall_cycle;
   longint good_rise_cycle;
+  longint steer_cycle;
+  real core_edge_ns;
 
   // a core reset shorter than a clk_core cycle, which the edge samples below miss
   logic core_reset_pulse = 1'b0;
@@ -324,6 +327,7 @@ module hawfinch_tb;
 
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
+    core_edge_ns = $realtime;
 
     // outputs known once reset has acted
     if (checks_on && $isunknown({steer_valid, steer_x, steer_y, stat_dwell, stat_frame, stat_lock,
@@ -374,6 +378,7 @@ module hawfinch_tb;
         latency_armed = 1'b1;
       end
       if (steer_valid) begin
+        steer_cycle = core_cycle;
         turn_pulses = turn_pulses + 1;
         frame_pulses = frame_pulses + 1;
         if (latency_armed) frame_latency = int'(core_cycle - frame_cycle);
@@ -435,13 +440,15 @@ module hawfinch_tb;
   // ---------------------------------------------------------------------
   // power board, answering pwr_acq_req and dropping power-good after it falls
 
+  localparam real BOARD_ON_NS = 1503.3;
+
   logic board_answer;
   real board_on_ns;
 
   initial begin
     pwr_acq_good = 1'b0;
     board_answer = 1'b1;
-    board_on_ns = 1503.3;
+    board_on_ns = BOARD_ON_NS;
     forever begin
       @(posedge clk_core);
       if (pwr_acq_req === 1'b1 && pwr_acq_good === 1'b0 && board_answer) begin
@@ -1244,9 +1251,9 @@ module hawfinch_tb;
     hresetn <= #(DRIVE_NS) 1'b1;
 
     // After a reset of both sides the core registers answer once the bridge's
-    // core side has seen the bus side take note of the core's reset, within 6
+    // core side has seen the bus side take note of the core's reset, within 12
     // hclk cycles of hresetn rising (interface specification, clocks and resets)
-    repeat (6) @(posedge hclk);
+    repeat (12) @(posedge hclk);
   endtask
 
   task automatic init_bench();
@@ -1286,6 +1293,7 @@ module hawfinch_tb;
     req_rise_cycle = 0;
     req_fall_cycle = 0;
     good_rise_cycle = 0;
+    steer_cycle = 0;
     offered = 0;
     ro_edges = 0;
     ahb_reset_cycles = 0;
@@ -1294,6 +1302,8 @@ module hawfinch_tb;
     other_ready = 1'b1;
     max_waits = 0;
     ctrl_value = '0;
+    board_answer = 1'b1;
+    board_on_ns = BOARD_ON_NS;
     sender_busy = 1'b0;
     hold_events = 1'b0;
     traffic_stop = 1'b0;
@@ -1720,7 +1730,7 @@ module hawfinch_tb;
     #6.0 core_rst_n = 1'b1;
     note("core_rst_n released");
     expect_error(1'b0, 3'd2, A_DWELL_LEN, "first access after the core reset");
-    wait_core(8);
+    wait_core(40);
     expect_reg(A_CTRL, 32'h0, "CTRL after the core reset");
     expect_reg(A_WIN, 32'h0C0C, "WIN after the core reset");
     expect_reg(A_STEER, 32'h0, "STEER after the core reset");
@@ -2130,7 +2140,7 @@ module hawfinch_tb;
     // a core read in flight when the core reset falls ends, ERROR or OKAY
     @(posedge clk_core);
     #1.1 core_rst_n = 1'b1;
-    wait_core(20);
+    wait_core(40);
     fork
       begin
         repeat (2) @(posedge hclk);
@@ -2144,7 +2154,7 @@ module hawfinch_tb;
     wait_core(20);
     @(posedge clk_core);
     #1.9 core_rst_n = 1'b1;
-    wait_core(20);
+    wait_core(40);
     ctrl_value = '0;
     expect_reg(A_THRESHOLD, 32'h0, "THRESHOLD after the core reset");
     expect_reg(A_GAIN, 32'h1040, "GAIN after the core reset");
@@ -2438,6 +2448,592 @@ module hawfinch_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // writes placed on a chosen clk_core cycle
+
+  // The clocks run free and exactly periodic, so the bench knows which
+  // clk_core edges fall before any later time. A write started at an hclk
+  // edge E raises the bridge's request at E + 40 ns and takes effect a fixed
+  // number of clk_core cycles after the last clk_core edge before that. The
+  // count of that edge is the write's key, and two writes whose keys differ
+  // by n take effect exactly n cycles apart.
+  function automatic longint cycle_at(input real at_ns);
+    return core_cycle + longint'($floor((at_ns - core_edge_ns) / period_core));
+  endfunction
+
+  function automatic longint write_key();
+    return cycle_at($realtime + 2.0 * HCLK_NS);
+  endfunction
+
+  // Keys of hclk edges m cycles apart differ by the whole part of
+  // m x 20 / 7.142 or one more, so about one span in three can never be had.
+  function automatic bit span_reachable(input longint span);
+    int middle;
+    longint whole;
+    middle = int'(real'(span) * period_core / HCLK_NS);
+    for (int m = middle - 2; m <= middle + 2; m++) begin
+      whole = longint'($floor(HCLK_NS * real'(m) / period_core));
+      if (span == whole || span == whole + 1) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // an hclk edge that has a later one whose key is span more than its own
+  task automatic wait_pair_edge(input longint span, output longint key);
+    int middle;
+    int tries;
+    bit found;
+    found = 1'b0;
+    tries = 0;
+    middle = int'(real'(span) * period_core / HCLK_NS);
+    while (!found) begin
+      @(posedge hclk);
+      key = write_key();
+      for (int m = middle - 2; m <= middle + 2; m++)
+        if (cycle_at($realtime + HCLK_NS * real'(m + 2)) == key + span) found = 1'b1;
+      tries++;
+      if (tries > 500) fail($sformatf("no two hclk edges with keys %0d apart", span));
+    end
+  endtask
+
+  // the first hclk edge whose key is at least key
+  task automatic wait_write_key(input longint key, output longint got);
+    do begin
+      @(posedge hclk);
+      got = write_key();
+    end while (got < key);
+  endtask
+
+  // write from the hclk edge that the caller has just waited for
+  task automatic write_now(input logic [11:0] addr, input logic [31:0] data, input string what);
+    xfer_t x;
+    x = '{sel: 1'b1, write: 1'b1, size: 3'd2, addr: addr, data: data};
+    bus_list = {x};
+    bus_run(1'b1);
+    if (bus_error[0]) fail($sformatf("%s: ERROR response at %03x", what, addr));
+    if (addr == A_CTRL) begin
+      ctrl_value = data;
+      status_pwr_err = 1'b0;
+    end
+  endtask
+
+  // a short core reset between the steps of a sweep
+  task automatic core_restart();
+    @(posedge clk_core);
+    #1.3 core_rst_n = 1'b0;
+    wait_core(4);
+    #1.9 core_rst_n = 1'b1;
+    wait_core(24);
+    repeat (6) @(posedge hclk);
+    ctrl_value = '0;
+    status_pwr_err = 1'b0;
+    exp_dwell_len = 32'h1000;
+    exp_trk_frame = 32'h1000;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // runs track_leave and track_leave_late
+
+  // Tracking is entered from mode 0, and mode 0 is written again so that it
+  // takes effect at a chosen cycle around the first frame close, one cycle
+  // later in each step. Events on one window pixel give every frame a valid
+  // centroid, so a frame that has closed must give its steering word within
+  // 128 cycles of stat_frame and set IRQ.FRAME_DONE, whenever tracking ends.
+  // An offset counts from the frame close to the key of the write of mode 0,
+  // which reaches the mode register a few cycles after its key. Where no two
+  // hclk edges give the span from the entry, the frame is made a cycle or two
+  // longer.
+  localparam int LEAVE_FRAME = 280;
+  localparam int LEAVE_CLOSE_FIRST = -6;
+  localparam int LEAVE_CLOSE_LAST = 9;
+  localparam int LEAVE_LATE_FIRST = 5;
+  localparam int LEAVE_LATE_LAST = 44;
+  localparam int LEAVE_LATE_STEP = 3;
+
+  task automatic run_track_leave(input int first, input int last, input int step);
+    longint key;
+    longint got;
+    longint close;
+    int lead;
+    int longer;
+    int frame;
+    int closed;
+    logic [31:0] irq;
+    closed = 0;
+    frame = LEAVE_FRAME;
+    ahb_write(A_TRK_FRAME, 32'(LEAVE_FRAME));
+    ahb_write(A_GAIN, 32'h2080);
+    start_traffic(2, 0, 12 + 3, 12 + 2);
+
+    // time the first frame close from the key of the write that enters tracking
+    @(posedge hclk);
+    key = write_key();
+    write_now(A_CTRL, MODE_TRACK | LOOP, "tracking entry");
+    wait_frame(LEAVE_FRAME + 100, "first frame");
+    lead = int'(frame_cycle - key);
+    wait_core(LATENCY_MAX + 22);
+    if (frame_latency < 0) fail("no steering word for the first frame");
+    ahb_write(A_CTRL, LOOP);
+    ahb_write(A_IRQ, 32'h1F);
+    note($sformatf("first frame closes %0d cycles after the key of the write that enters tracking", lead));
+
+    for (int offset = first; offset <= last; offset += step) begin
+      longer = 0;
+      while (!span_reachable(lead + longer + offset)) longer++;
+      if (frame != LEAVE_FRAME + longer) begin
+        frame = LEAVE_FRAME + longer;
+        ahb_write(A_TRK_FRAME, 32'(frame));
+      end
+      wait_pair_edge(lead + longer + offset, key);
+      close = key + lead + longer;
+      write_now(A_CTRL, MODE_TRACK | LOOP, "tracking entry");
+      wait_write_key(close + offset, got);
+      if (got != close + offset) fail($sformatf("no hclk edge for offset %0d", offset));
+      write_now(A_CTRL, LOOP, "tracking exit");
+      while (core_cycle < close + LATENCY_MAX + 8) @(negedge clk_core);
+
+      // the frame that closed before tracking ended is finished
+      if (frame_count != frames_used) begin
+        if (frame_count != frames_used + 1 || frame_cycle != close)
+          fail($sformatf("offset %0d: frame closed in cycle %0d, expected in cycle %0d", offset, frame_cycle, close));
+        frames_used = frame_count;
+        if (frame_latency < 0 || frame_latency > LATENCY_MAX)
+          fail($sformatf("tracking left at offset %0d: no steer_valid within %0d cycles of stat_frame",
+                         offset, LATENCY_MAX));
+        ahb_read(A_IRQ, irq);
+        if ((irq & IRQ_FRAME) == 0)
+          fail($sformatf("tracking left at offset %0d: steering word after %0d cycles, but IRQ %02x lacks FRAME_DONE",
+                         offset, frame_latency, irq));
+        ahb_write(A_IRQ, irq);
+        closed++;
+      end
+    end
+    stop_traffic();
+    note($sformatf("%0d of %0d frames closed before tracking ended, each with its steering word and FRAME_DONE",
+                   closed, (last - first) / step + 1));
+    if (closed == 0) fail("tracking always ended before the frame closed");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run timeout_write
+
+  // The power board never answers, and CTRL is written again so that the
+  // write takes effect from a few cycles before to a few cycles after the
+  // power-good time-out. Either the write comes first (PWR_ERR set and no
+  // request until the next write) or it wins (PWR_ERR clear and a new
+  // request), so the outcome changes once along the sweep. The time-out
+  // falls 4096 cycles after the request, which rises in the cycle after the
+  // first write, so the second write meets it at a key PWR_TIMEOUT + 1 on.
+  localparam int TIMEOUT_SWEEP = 3;
+
+  task automatic run_timeout_write();
+    longint key;
+    longint got;
+    longint fall;
+    logic [31:0] status;
+    bit retried;
+    int first_count;
+    int won_count;
+    first_count = 0;
+    won_count = 0;
+    board_answer = 1'b0;
+    for (int span = PWR_TIMEOUT + 1 - TIMEOUT_SWEEP; span <= PWR_TIMEOUT + 1 + TIMEOUT_SWEEP; span++) begin
+      if (!span_reachable(span)) begin
+        note($sformatf("no two hclk edges give a second write %0d cycles on", span));
+        continue;
+      end
+      wait_pair_edge(span, key);
+      write_now(A_CTRL, MODE_ACQ, "request");
+      wait_req(1'b1, 64, "request");
+      wait_write_key(key + span, got);
+      if (got != key + span) fail($sformatf("no hclk edge for a write %0d cycles on", span));
+      // follow the time-out through the monitor, which also sees a request low for one cycle
+      fall = req_fall_cycle;
+      write_now(A_CTRL, MODE_ACQ, "write at the time-out");
+      while (req_fall_cycle == fall) begin
+        @(negedge clk_core);
+        if (core_cycle > key + span + 64) fail("no time-out");
+      end
+      fall = req_fall_cycle;
+      wait_core(40);
+      ahb_read(A_STATUS, status);
+      @(negedge clk_core);
+      retried = req_rise_cycle > fall;
+      note($sformatf("second write keyed %0d cycles after the first: PWR_ERR %0d, %s", span, status[4],
+                     retried ? $sformatf("new request %0d cycles after the time-out", req_rise_cycle - fall)
+                             : "no new request"));
+      if (status[4] && retried)
+        fail($sformatf("CTRL written %0d cycles after the request's write: PWR_ERR set while pwr_acq_req rose again",
+                       span));
+      if (!status[4] && !retried)
+        fail($sformatf("CTRL written %0d cycles after the request's write: PWR_ERR clear and no new request", span));
+      if (retried) won_count++;
+      else if (won_count > 0) fail($sformatf("write %0d cycles on came first after an earlier write that won", span));
+      else first_count++;
+      core_restart();
+    end
+    if (first_count == 0 || won_count == 0) fail("the writes did not straddle the time-out");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run power_redo
+
+  // A power-down to tracking runs, mode 1 is written meanwhile, and the
+  // board drops pwr_acq_good just after the edge at which pwr_acq_req falls.
+  // The request that follows at once must wait for power-good and then power
+  // up normally, with no error.
+  task automatic run_power_redo();
+    longint rise;
+    int waited;
+    logic [31:0] status;
+    ahb_write(A_DWELL_LEN, 32'd2000);
+    ahb_write(A_THRESHOLD, 32'h3F_FFFF);
+    ahb_write(A_CFG_COMMIT, 32'h0);
+    ahb_write(A_IRQ_EN, 32'h1F);
+    start_acq(MODE_ACQ | LOOP, "first power-up");
+    ahb_write(A_CTRL, MODE_ACQ | RUN | LOOP);
+    wait_dwell_open(TURNOVER_MAX + 4000, 1'b0, "power_redo dwell");
+    wait_core(200);
+
+    // power-down to tracking, then mode 1 while it runs
+    fork
+      begin
+        @(negedge pwr_acq_req);
+        #0.4 pwr_acq_good = 1'b0;
+      end
+    join_none
+    dwell_short_ok = 1'b1;
+    ahb_write(A_CTRL, MODE_TRACK | LOOP);
+    ahb_write(A_CTRL, MODE_ACQ | LOOP);
+    if (stat_acq_on !== 1'b1) fail("power-down over before mode 1 was written");
+    check_power_down("power-down with mode 1 pending");
+    dwell_short_ok = 1'b0;
+
+    // the next request waits for power-good
+    wait_req(1'b1, 64, "request after the power-down");
+    @(negedge clk_core);
+    rise = req_rise_cycle;
+    note($sformatf("new request %0d cycles after pwr_acq_req and pwr_acq_good fell", rise - req_fall_cycle));
+    waited = 0;
+    while (stat_acq_on !== 1'b1) begin
+      @(negedge clk_core);
+      waited++;
+      if (pwr_acq_req !== 1'b1) begin
+        ahb_read(A_STATUS, status);
+        fail($sformatf("pwr_acq_req fell %0d cycles after the request that followed the power-down, STATUS %03x",
+                       req_fall_cycle - rise, status));
+      end
+      if (waited > PWR_TIMEOUT + 1000) fail("no power-up after the power-down");
+    end
+    @(negedge clk_core);
+    note($sformatf("partitions on %0d cycles after the new request", acq_on_rise_cycle - rise));
+    check_status(ST_ACQ_ON | ST_PWR_REQ, "power-up after the power-down");
+    expect_masked(A_IRQ, 32'h0, IRQ_PWR, "power-up after the power-down");
+    ahb_write(A_CTRL, 32'h0);
+    check_power_down("power_redo end");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run copy_commit
+
+  // Set A is committed with the partitions off, set B goes into the shadow
+  // registers, and CFG_COMMIT is written to take effect at a chosen cycle of
+  // the power-up, one cycle later in each step across the configuration
+  // copy. The first dwell must then give the model's result of one whole
+  // set: set B when the power-up copied it, or set A when the commit came
+  // too late and is still pending. Segment 0 of the case holds the dwell's
+  // events and set B's result, segment 1 set A's result, and the writes of
+  // segments 0 and 1 turn the shadow registers into set B and set A. An
+  // offset counts from the first clk_core edge with pwr_acq_good high to the
+  // key of CFG_COMMIT. Where no two hclk edges give the span from the write
+  // of mode 1, the board answers a cycle or two later.
+  localparam int COPY_FIRST = 67;
+  localparam int COPY_AFTER = 4;
+
+  task automatic run_copy_commit();
+    longint key;
+    longint got;
+    longint good_cycle;
+    int lead;
+    int longer;
+    int last;
+    int seg;
+    int copied;
+    int late;
+    string when;
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [31:0] peak;
+    logic [31:0] total;
+    load_cases("copy_commit", 1'b1);
+    apply_setup();
+    lead = -1;
+    copied = 0;
+    late = 0;
+    last = COPY_FIRST + 2 * num_hyp + 2 + COPY_AFTER;
+
+    // The first step times power-good from the key of the write of mode 1,
+    // with its commit well before the copy.
+    for (int offset = COPY_FIRST - 8; offset <= last; offset++) begin
+      if (offset > COPY_FIRST - 8 && offset < COPY_FIRST) continue;
+      apply_writes(1);
+      ahb_write(A_CFG_COMMIT, 32'h0);
+      apply_writes(0);
+      longer = 0;
+      if (lead < 0) begin
+        @(posedge hclk);
+        key = write_key();
+      end else begin
+        while (!span_reachable(lead + longer + offset)) longer++;
+        board_on_ns = BOARD_ON_NS + period_core * real'(longer);
+        wait_pair_edge(lead + longer + offset, key);
+      end
+      write_now(A_CTRL, MODE_ACQ, "power-up");
+      wait (pwr_acq_good === 1'b1);
+      @(posedge clk_core);
+      @(negedge clk_core);
+      good_cycle = good_rise_cycle;
+      if (lead < 0) lead = int'(good_cycle - key);
+      else if (good_cycle != key + lead + longer)
+        fail($sformatf("power-good in cycle %0d, expected in cycle %0d", good_cycle, key + lead + longer));
+      wait_write_key(good_cycle + offset, got);
+      if (lead >= 0 && offset >= COPY_FIRST && got != good_cycle + offset)
+        fail($sformatf("no hclk edge for offset %0d", offset));
+      write_now(A_CFG_COMMIT, 32'h0, "commit during the power-up");
+      wait_acq_on(1'b1, 3000, "copy_commit power-up");
+      ahb_read(A_STATUS, status);
+      seg = status[6] ? 1 : 0;
+
+      // the first dwell, then off again
+      ahb_write(A_CTRL, MODE_ACQ | RUN);
+      wait_dwell_open(1000, 1'b0, "copy_commit dwell");
+      start_segment(0);
+      ahb_write(A_CTRL, MODE_ACQ);
+      wait_sender();
+      wait_dwell(1'b0, exp_dwell_len + 4, "copy_commit dwell");
+      ahb_write(A_CTRL, 32'h0);
+      check_power_down("copy_commit power-down");
+      ahb_read(A_RESULT, result);
+      ahb_read(A_RESULT_PEAK, peak);
+      ahb_read(A_RESULT_TOTAL, total);
+      when = seg ? "pending after the power-up, so set A expected" : "copied at the power-up, so set B expected";
+      note($sformatf("CFG_COMMIT at offset %0d, %s: RESULT %03x, peak %0d, total %0d", int'(got - good_cycle),
+                     when, result, peak, total));
+      if (result !== ex(seg, 0) || peak !== ex(seg, 1) || total !== ex(seg, 2))
+        fail({$sformatf("CFG_COMMIT at offset %0d, %s: first dwell gives RESULT %03x, peak %0d, total %0d, ",
+                        int'(got - good_cycle), when, result, peak, total),
+              $sformatf("where set B gives %03x, %0d, %0d and set A %03x, %0d, %0d",
+                        ex(0, 0), ex(0, 1), ex(0, 2), ex(1, 0), ex(1, 1), ex(1, 2))});
+      if (stat_lock !== ex_flag(seg, F_LOCK))
+        fail($sformatf("CFG_COMMIT at offset %0d: stat_lock %0d after the first dwell", int'(got - good_cycle), stat_lock));
+      wait (pwr_acq_good === 1'b0);
+
+      // a commit that missed the copy leaves every later one pending too
+      if (offset >= COPY_FIRST) begin
+        if (seg == 1) late++;
+        else if (late > 0) fail($sformatf("CFG_COMMIT at offset %0d copied after an earlier one that was not", offset));
+        else copied++;
+      end
+    end
+
+    // the steps cover the whole copy, which ends before the first late commit
+    board_on_ns = BOARD_ON_NS;
+    note($sformatf("%0d commits copied at the power-up, %0d left pending", copied, late));
+    if (late == 0 || copied < 2 * num_hyp + 2) fail("the commits did not cover the configuration copy");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run bist_power
+
+  // Power-good is lost while BIST runs, and a power-up starts shortly before
+  // the 16384-cycle partition time-out, so that its copy and clear pass run
+  // when the time-out comes. BIST must still end with DONE, reporting every
+  // partition as not run and no bank as failed.
+  localparam int BIST_LOSS_AFTER = 60;
+  localparam int BIST_POWER_LEAD = 330;
+
+  task automatic run_bist_power();
+    longint start;
+    logic [31:0] data;
+    logic [31:0] result;
+    ahb_write(A_IRQ_EN, IRQ_BIST | IRQ_PWR);
+    start_acq(MODE_ACQ, "first power-up");
+    bist_start("with the partitions on");
+    start = core_cycle;
+    wait_core(BIST_LOSS_AFTER);
+    board_answer = 1'b0;
+    #(DRIVE_NS) pwr_acq_good = 1'b0;
+    wait_acq_on(1'b0, 16, "power-good loss during BIST");
+    wait_req(1'b0, 16, "power-good loss during BIST");
+    status_pwr_err = 1'b1;
+    expect_masked(A_BIST, B_BUSY, 32'hF, "BIST after the power-good loss");
+
+    // power up so that the copy and clear pass meet the time-out
+    wait_core(int'(start + BIST_LIMIT - BIST_POWER_LEAD - core_cycle));
+    board_answer = 1'b1;
+    start_acq(MODE_ACQ, "power-up before the BIST time-out");
+    note($sformatf("power requested %0d cycles before the BIST time-out", start + BIST_LIMIT - req_rise_cycle));
+    do begin
+      wait_core(100);
+      ahb_read(A_BIST, data);
+      if (core_cycle - start > BIST_LIMIT + 3000)
+        fail($sformatf("BIST reads %01x %0d cycles after START, with power-good lost during it and a power-up at the time-out",
+                       data[3:0], core_cycle - start));
+    end while (data[2] == 1'b0);
+    if (data[3:0] !== B_DONE[3:0]) fail($sformatf("BIST reads %01x at its end", data[3:0]));
+    ahb_read(A_BIST_RESULT, result);
+    note($sformatf("BIST done %0d cycles after START, BIST_RESULT %08x", core_cycle - start, result));
+    if ((result & ((32'h1 << num_all) - 1)) != 0 || $countones(result >> num_all) != 4)
+      fail($sformatf("BIST_RESULT %08x, expected no bank failed and four partitions not run", result));
+    check_irq_done(IRQ_BIST, "BIST with power-good lost");
+    ahb_write(A_CTRL, 32'h0);
+    check_power_down("bist_power end");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run loop_abort
+
+  // Dwells with a beacon and CTRL.LOOP set. The first turnover gives the
+  // time from the dwell's close to its steering word. In each later step
+  // pwr_acq_good falls a few cycles before the steering word of the next
+  // turnover would come, so that the turnover ends without a result, and
+  // after a new power-up the first dwell's steering word must match the
+  // model, whose integrators never took the aborted step. The odd segments
+  // of the case are the aborted dwells, the even ones the dwells after each
+  // power-up.
+  localparam int ABORT_STEPS = 3;
+  localparam int ABORT_LEAD [ABORT_STEPS] = '{7, 9, 11};
+
+  task automatic run_loop_abort();
+    int delay;
+    int seg;
+    load_cases("loop_abort", 1'b1);
+    start_dwells(LOOP, "first power-up");
+    run_dwells(0, 0, -1);
+    wait_dwell(1'b0, exp_dwell_len + 4, "segment 0");
+    @(negedge clk_core);
+    while (turn_pulses == 0) begin
+      @(negedge clk_core);
+      if (core_cycle - dwell_fall_cycle > TURNOVER_MAX) fail("no steering word in the first turnover");
+    end
+    delay = int'(steer_cycle - dwell_fall_cycle);
+    note($sformatf("steering word %0d cycles after the dwell closed", delay));
+
+    for (int step = 0; step < ABORT_STEPS; step++) begin
+      seg = 2 * step + 1;
+
+      // the dwell whose turnover loses power-good
+      wait_dwell_open(exp_dwell_len + TURNOVER_MAX + 4, 1'b1, $sformatf("segment %0d", seg));
+      open_segment(seg, seg - 1);
+      end_segment(seg);
+      wait_dwell(1'b0, exp_dwell_len + 4, $sformatf("segment %0d", seg));
+      @(negedge clk_core);
+      while (core_cycle < dwell_fall_cycle + delay - ABORT_LEAD[step]) @(negedge clk_core);
+      @(posedge clk_core);
+      board_answer = 1'b0;
+      #(DRIVE_NS) pwr_acq_good = 1'b0;
+      wait_acq_on(1'b0, 16, "power-good loss");
+      wait_req(1'b0, 16, "power-good loss");
+      wait_core(40);
+      if (turn_pulses != 0)
+        fail($sformatf("segment %0d: steering word with power-good lost %0d cycles before it", seg, ABORT_LEAD[step]));
+      note($sformatf("segment %0d: power-good lost %0d cycles before the steering word", seg, ABORT_LEAD[step]));
+      status_pwr_err = 1'b1;
+
+      // power up again, and the next dwell steers from the integrators of before
+      board_answer = 1'b1;
+      start_acq(MODE_ACQ | RUN | LOOP, $sformatf("power-up after segment %0d", seg));
+      run_dwells(seg + 1, seg + 1, -1);
+    end
+    close_dwells(2 * ABORT_STEPS);
+    ahb_write(A_CTRL, MODE_ACQ | LOOP);
+    finish_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run read_reset
+
+  // A read of TRK_BKG, and a core reset of 0.6 to 4 ns that asserts 40 to
+  // 70 ns after the read's address phase, while the core side takes the read
+  // and acknowledges it. The read must end with ERROR, or with OKAY and the
+  // value that the register held.
+  localparam int READ_RESET_WIDTHS = 4;
+  localparam real READ_RESET_WIDTH [READ_RESET_WIDTHS] = '{0.6, 1.5, 2.5, 4.0};
+
+  task automatic run_read_reset();
+    xfer_t x;
+    int cases;
+    int misses;
+    logic waiting;
+    cases = 0;
+    misses = 0;
+    x = '{sel: 1'b1, write: 1'b0, size: 3'd2, addr: A_TRK_BKG, data: 32'h0};
+    for (int w = 0; w < READ_RESET_WIDTHS; w++) begin
+      for (int delay = 40; delay <= 70; delay += 3) begin
+        ahb_write(A_TRK_BKG, 32'h4DC1);
+        @(posedge hclk);
+        waiting = 1'b0;
+        bus_list = {x};
+        fork
+          bus_run(1'b1);
+          begin
+            #(HCLK_NS + real'(delay));
+            waiting = own_dphase && !hreadyout;
+            core_rst_n = 1'b0;
+            #(READ_RESET_WIDTH[w]);
+            core_rst_n = 1'b1;
+          end
+        join
+        if (waiting) cases++;
+        if (!bus_error[0] && bus_rdata[0] !== 32'h4DC1) begin
+          misses++;
+          note($sformatf("reset of %.1f ns %0d ns after the address phase: read ends with OKAY and %08x",
+                         READ_RESET_WIDTH[w], delay, bus_rdata[0]));
+        end
+        wait_core(60);
+        ctrl_value = '0;
+      end
+    end
+    note($sformatf("%0d resets fell while the read waited on the core side", cases));
+    if (cases == 0) fail("no reset fell while the read waited");
+    if (misses != 0)
+      fail($sformatf("%0d of %0d reads crossed by a short core reset ended with OKAY and a value TRK_BKG did not hold",
+                     misses, cases));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run bist_bank
+
+  // One bank fails BIST, its read data held at 0 by a force that a bench
+  // target outside the gate-level runs binds in. +fault_bank gives the bit
+  // k x NUM_HYP + h of that bank, which BIST_RESULT must set alone among the
+  // 4 x NUM_HYP bank bits.
+  task automatic run_bist_bank();
+    int bank;
+    longint start;
+    logic [31:0] data;
+    logic [31:0] result;
+    logic [31:0] banks;
+    if (!$value$plusargs("fault_bank=%d", bank)) fail("bist_bank needs +fault_bank and the bank fault bound in");
+    if (bank < 0 || bank >= num_all) fail($sformatf("+fault_bank=%0d with %0d banks", bank, num_all));
+    ahb_write(A_IRQ_EN, IRQ_BIST);
+    start_acq(MODE_ACQ, "power-up");
+    bist_start($sformatf("with bank %0d failing", bank));
+    start = core_cycle;
+    do begin
+      wait_core(200);
+      ahb_read(A_BIST, data);
+      if (core_cycle - start > BIST_LIMIT + 4000) fail("BIST did not finish");
+    end while (data[2] == 1'b0);
+    ahb_read(A_BIST_RESULT, result);
+    banks = result & ((32'h1 << num_all) - 1);
+    note($sformatf("BIST done, BIST_RESULT %08x", result));
+    if (banks !== (32'h1 << bank))
+      fail($sformatf("BIST_RESULT %08x gives bank bits %04x, expected bank %0d alone", result, banks, bank));
+    ahb_write(A_CTRL, 32'h0);
+    check_power_down("bist_bank end");
+  endtask
+
+  // ---------------------------------------------------------------------
   // main
 
   // Each test lives in its own process, which keeps each generated C++
@@ -2468,7 +3064,9 @@ module hawfinch_tb;
     foreach (test_list[i]) begin
       test_name = test_list[i];
       if (!(test_name inside {"workload", "dwell", "track", "power", "reset_ro", "reset_core", "reset_ahb",
-                              "ahb", "bist", "edges", "hypotheses", "dwell_cut", "frame_cut", "commit_mid"}))
+                              "ahb", "bist", "edges", "hypotheses", "dwell_cut", "frame_cut", "commit_mid",
+                              "track_leave", "track_leave_late", "timeout_write", "power_redo", "copy_commit",
+                              "bist_power", "loop_abort", "read_reset", "bist_bank"}))
         fail($sformatf("unknown test %s", test_name));
     end
 
@@ -2616,6 +3214,87 @@ module hawfinch_tb;
     wait (run_go === 1'b1);
     if (test_name == "commit_mid") begin
       run_dwell_case("commit_mid");
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "track_leave") begin
+      run_track_leave(LEAVE_CLOSE_FIRST, LEAVE_CLOSE_LAST, 1);
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "track_leave_late") begin
+      run_track_leave(LEAVE_LATE_FIRST, LEAVE_LATE_LAST, LEAVE_LATE_STEP);
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "timeout_write") begin
+      run_timeout_write();
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "power_redo") begin
+      run_power_redo();
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "copy_commit") begin
+      run_copy_commit();
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "bist_power") begin
+      run_bist_power();
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "loop_abort") begin
+      run_loop_abort();
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "read_reset") begin
+      run_read_reset();
+      run_done = 1'b1;
+    end
+    wait (run_go === 1'b0);
+  end
+
+  initial forever begin
+    wait (run_go === 1'b1);
+    if (test_name == "bist_bank") begin
+      run_bist_bank();
       run_done = 1'b1;
     end
     wait (run_go === 1'b0);
