@@ -9,8 +9,8 @@ edge. The top runs on the always-on supply VDD, and the partitions run on
 VDD_ACQ, which the chip switches off once the terminal tracks. Both supplies
 are 1.2 V on the common ground VSS.
 
-The top is not signed off yet (see Open items). Each figure below names the
-run record that gave it.
+Both levels pass sign-off in release 1.1. Each figure below names the run
+record that gave it.
 
 Pins and supply taps
 --------------------
@@ -115,11 +115,24 @@ sign-off with the bench of commit ``2ba2d6b``.
 The UPF of both levels is in ``upf/``. It has the always-on domain of the top
 and the switchable domain of ``u_fold0`` to ``u_fold3``, with the power
 states ``acq`` (both supplies on) and ``track`` (VDD_ACQ off). No level
-shifters are needed. Isolation is built into the RTL as AND clamps, so the
-UPF states no isolation strategy and the implementation tools must not insert
-their own. ``make upf-check`` reads both files in OpenROAD against the
-synthesized netlists, and ``make upf-check-final`` against the final
-databases. Every domain element, scope, supply and signal name must resolve.
+shifters are needed. The isolation cells are the AND clamps of the RTL (see
+Clamps). The top's UPF declares them as the isolation strategy
+``iso_acq_out`` on the outputs of the partition domain, with clamp value 0,
+``clamp_n`` active low, location parent and the top's supply set. It names
+each existing clamp with ``-instance``, so a UPF-aware tool takes these cells
+and must not insert its own. The list of 332 clamps is written from the RTL
+by ``scripts/upf_isolation.py``. Run it again when a partition output or a
+clamp changes.
+
+``make upf-check`` reads both files in OpenROAD against the synthesized
+netlists, and ``make upf-check-final`` against the final databases. Every
+domain element, scope, supply and signal name must resolve. Every domain that
+can be off must have an isolation strategy for its outputs. Each named clamp
+must be an AND2 cell of the kit whose one input is a partition output and
+whose other input is ``clamp_n``, through buffers only. Every output pin of a
+partition must reach the top through a named clamp alone. Synthesis removes
+the clamps of the unread ``bist_fail[3:2]``, and the check accepts those
+eight missing cells because their pins drive nothing.
 
 IR drop
 ~~~~~~~
@@ -190,9 +203,10 @@ A write of ``CTRL.MODE`` = 1 starts the power-up:
      - ``pwr_acq_req`` rises.
    * - P
      - ``pwr_acq_good`` is high at the pin.
-   * - P + 2
+   * - P + 2, R + 3 at the earliest
      - The sequencer sees power-good and waits 64 cycles for the supply to
-       settle.
+       settle. It takes no sample of ``pwr_acq_good`` from before the
+       request, which may still show the supply of the last power-up.
    * - P + 66
      - The clock gates of the partitions open.
    * - P + 70
@@ -247,8 +261,10 @@ The power board must meet these rules:
 
 A fall of ``pwr_acq_good`` while the partitions are powered, from the
 sequencer's first sight of power-good until ``pwr_acq_req`` falls, is a loss
-of power. At most three cycles (21.4 ns) after the fall at the pin, the top
-closes the clamps, asserts ``rst_n``, stops the partition clock and lowers
+of power. A fall at the pin within the last three cycles before
+``pwr_acq_req`` falls may or may not count as a loss. At most three cycles
+(21.4 ns) after the fall at the pin, the top closes the clamps, asserts
+``rst_n``, stops the partition clock and lowers
 ``pwr_acq_req`` and ``stat_acq_on``, all in the same cycle. A dwell or
 turnover in progress ends without a result, ``STATUS.PWR_ERR`` is set, and
 ``stat_irq`` rises if ``IRQ_EN`` allows it. The sequencer then waits until
@@ -358,11 +374,13 @@ input has no fixed relation to that clock.
 
 ``hresetn`` reaches the AHB slave with no synchronizer, so release it from a
 flop on ``hclk``, as AHB requires. It is timed like the other AHB inputs.
-After a reset of both the core and the bus side, core registers may answer
-ERROR for the first 6 ``hclk`` cycles after ``hresetn`` rises, while the
-bridge's two sides agree that the core has been reset; ``ID`` answers at
-once. A core reset of any length ends every core access in flight with
-ERROR, and such an access never executes.
+After a reset of both the core and the bus side, released together, core
+registers may answer ERROR for the first 12 ``hclk`` cycles after
+``hresetn`` rises, while the bridge's two sides agree that the core has been
+reset; ``ID`` answers at once. A core reset of any length ends a core access
+that is waiting on the core side with ERROR, and such an access never
+executes. An access that the core side has already executed when the reset
+asserts ends with OKAY, a read with the value it read, or with ERROR.
 ``core_rst_n`` and ``ro_rst_n`` may be asserted at any time, and each is
 released through a two-stage ``rst_sync`` on its own clock. Every clock must
 run while its reset is asserted and for at least four cycles after, so that

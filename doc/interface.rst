@@ -65,7 +65,9 @@ A reset of one domain alone:
 * ``core_rst_n`` alone: the whole core domain is reset, including the
   registers, so you must configure the block again. The write side sees the
   core side's reset through a ``sync_2ff`` and drops and counts every event
-  until the core side has left reset and acknowledged. The partitions are
+  until the core side has left reset and acknowledged. Events in the FIFO
+  when the reset asserts, and those written before the write side sees it,
+  are discarded and not counted. The partitions are
   reset and their supply request ``pwr_acq_req`` falls.
 * ``hresetn`` alone: a transfer in flight is lost. The core registers keep
   their values, and a core access that the bridge has already passed to the
@@ -73,16 +75,17 @@ A reset of one domain alone:
 
 While the core domain is in reset, an AHB access to a core register gets an
 ERROR response at once, and an access waiting on the core side ends with
-ERROR and never executes, however short the reset. After the release the
-bridge's core side stays down until it has seen, through a ``sync_2ff``, that
-the bus side has taken note of the reset, and until no request from before
-the reset is still up. The bus side learns that the core has left reset
-through the bridge's synchronizers, so a core access within about 2
-``clk_core`` and 3 ``hclk`` cycles of the core's own release still gets
-ERROR. After a reset of both the core and the bus side, the bus side first
-has to see the core down, so a core access with its address phase within 6
-``hclk`` cycles of ``hresetn`` rising may get ERROR; ``ID`` answers from the
-first cycle.
+ERROR and never executes, however short the reset. An access that the core
+side has already executed when the reset asserts ends with OKAY, a read with
+the value it read, or with ERROR. After the release the bridge's core side
+stays down for 20 cycles, and then until it has seen, through a
+``sync_2ff``, that the bus side has taken note of the reset with no request
+up. The bus side learns that the core has left reset through the bridge's
+synchronizers, so a core access within about 22 ``clk_core`` and 4 ``hclk``
+cycles of the core's own release still gets ERROR. After a reset of both the
+core and the bus side, released together, a core access with its address
+phase within 12 ``hclk`` cycles of ``hresetn`` rising may get ERROR; ``ID``
+answers from the first cycle.
 
 Events
 ------
@@ -222,8 +225,11 @@ then ``y``, in signed arithmetic:
 ``steer_y`` take the new words together, and ``steer_valid`` is high for the
 one cycle in which they change. With ``CTRL.WIN_AUTO`` also set, the window
 origin then moves by one pixel on each axis where ``e >= 256`` (plus one, if
-the origin is below 24) or ``e <= -256`` (minus one, if it is above 0). The
-integrators ``i`` are cleared by reset and by a write of ``GAIN``. A write of
+the origin is below 24) or ``e <= -256`` (minus one, if it is above 0). A
+loop step takes ``CTRL.LOOP`` when the centroid is done and ``CTRL.WIN_AUTO``
+when it puts out the steering word. The window filter uses a moved origin
+from the cycle after ``steer_valid``. The integrators ``i`` are cleared by
+reset and by a write of ``GAIN``. A write of
 ``GAIN`` while a loop step runs clears them at once, and the steering word of
 that step can then combine old and new gains, so it is not specified. With
 ``CTRL.WIN_AUTO`` set, each loop step stores an origin that it computed one
@@ -280,12 +286,20 @@ A loss of ``pwr_acq_good`` while the partitions are on (or powering up)
 closes the clamps and asserts ``rst_n`` within four cycles of the
 synchronizer's output, ends any dwell or turnover without a result,
 discards partial reports, lowers ``pwr_acq_req`` and ``stat_acq_on``, sets
-``PWR_ERR`` and raises ``stat_irq`` if enabled. The mode register is left as
+``PWR_ERR`` and raises ``stat_irq`` if enabled. ``stat_dwell`` falls one
+cycle after ``stat_acq_on``. A dwell that opens in the cycle of the loss, or
+in the last cycle of a power-up that the loss ends, raises ``stat_dwell`` for
+that one cycle. A loss keeps what the turnover has already written
+(``RESULT``, ``RESULT_PEAK``, ``RESULT_TOTAL``, ``CENTROID`` and
+``stat_lock``, and once its steering word has come, ``STEER`` and a window
+move), and ``IRQ.DWELL_DONE`` is not set. The mode register is left as
 written, and the sequencer does not try again until software writes
 ``CTRL``. The power board must drop ``pwr_acq_good`` at least 1 us before
 VDD_ACQ leaves regulation.
 
 A mode written while a sequence step runs takes effect when that step ends.
+With ``CTRL.RUN`` set, a power-up that ends with a power-down pending still
+opens the first dwell, which the power-down ends at once, with its turnover.
 Entry to tracking is deferred while memory BIST runs.
 
 Dwells
@@ -546,8 +560,8 @@ the same core cycle, the AHB write wins. Write-only registers read 0.
      - ``BIST_RESULT``
      - RO
      - 0
-     - [11:0] fail per bank (bit ``k x NUM_HYP + h``), [12] FIFO fail,
-       [19:16] partition not run
+     - [15:0] fail per bank (bit ``k x NUM_HYP + h``, higher bits 0),
+       [16] FIFO fail, [23:20] partition not run
    * - 0x080 + 8h
      - ``PERIOD[h]``
      - RW
@@ -562,8 +576,8 @@ the same core cycle, the AHB write wins. Write-only registers read 0.
 ``PERIOD``, ``RECIP`` and ``THRESHOLD`` are a shadow set. Writing them
 changes nothing in the partitions, and a read returns the shadow value. A
 write of ``CFG_COMMIT`` makes the shadow set the committed set and sets
-``STATUS.CFG_PENDING`` until it has been copied. Hypothesis ``h`` belongs to
-partition ``floor(h / NUM_HYP)``.
+``STATUS.CFG_PENDING`` until the copy of that set to the partitions starts.
+Hypothesis ``h`` belongs to partition ``floor(h / NUM_HYP)``.
 
 ``RO_DROP`` counts in the ``clk_ro`` domain and is read through a Gray-coded
 ``sync_2ff``, so a read can lag the count by three ``clk_core`` cycles.
@@ -577,38 +591,13 @@ Interrupt and status details:
 * ``IRQ.DWELL_DONE`` is set when a turnover ends, with or without a result
   above threshold, and not when a turnover is aborted.
 * ``IRQ.FRAME_DONE`` is set when a tracking frame's centroid and loop step
-  are done.
+  are done, also when ``W`` is 0.
 * ``RESULT.valid`` is set by every completed report.
 * ``STATUS.PWR_ERR`` is cleared by the next write of ``CTRL``, which also
   lets the sequencer try again.
-* A write of ``BIST.START`` while BIST runs sets ``BIST.REFUSED`` and the
-  running test goes on. Power-down to mode 0 waits for BIST like tracking
-  entry does.
-
-Known deviations
-~~~~~~~~~~~~~~~~
-
-The RTL differs from this document in the cases below. They were found by
-reading the RTL against the document and have no bench run yet, so treat
-them as open defects, not as specified behaviour.
-
-* ``STATUS.CFG_PENDING`` clears when the copy to the partitions starts, not
-  when it ends.
-* A ``CFG_COMMIT`` written during the copy that follows power-up is not sent
-  again at the end of that copy, so the first dwell can run with a mix of the
-  old and the new set.
-* A write of ``CTRL`` in the same core cycle as a power-good loss or a
-  time-out leaves ``STATUS.PWR_ERR`` set, and the sequencer tries again
-  without a further write of ``CTRL``.
-* A write of ``BIST.START`` in the cycle in which BIST ends sets both
-  ``BIST.DONE`` and ``BIST.REFUSED``.
-* If ``CTRL`` leaves tracking within about ten cycles after ``stat_frame``,
-  the centroid unit waits for rows that do not come, and the rows of the
-  next dwell or frame complete it with one wrong centroid and steering word.
-* The bank clear that ends BIST is a one-cycle request that the dwell
-  sequencer takes only when idle. If power-good is lost during BIST and
-  software powers up again before the BIST time-out, the request can meet
-  the power-up copy and be lost, and BIST then stays busy until core reset.
+* A write of ``BIST.START`` while BIST runs, its last cycle included, sets
+  ``BIST.REFUSED`` and the running test goes on. Power-down to mode 0 waits
+  for BIST like tracking entry does.
 
 Ports of the partition
 ----------------------

@@ -546,3 +546,50 @@ Changes since the freeze:
   waits for the bus side's view of its reset, which returns through a
   ``sync_2ff``. The ERROR window after a reset of both sides grows to 6
   ``hclk`` cycles, as the interface document states.
+* ``trk_count`` and ``hawfinch``. Reason: failing bench runs
+  ``track_leave`` and ``track_leave_late``. When tracking ended within ten
+  cycles after ``stat_frame``, the row hand-over of the closed frame was
+  cleared while the centroid unit waited for its rows, and the rows of the
+  next dwell or frame completed it with a wrong steering word. When tracking
+  ended during the loop step, ``IRQ.FRAME_DONE`` was not set, because it was
+  judged by the mode at the end of the step. The hand-over of a closed frame
+  now runs to its end, and a loop step belongs to a frame from its
+  ``stat_frame``.
+* ``pwr_ctl``. Reason: failing bench runs ``timeout_write`` and
+  ``power_redo``. A write of ``CTRL`` in the cycle of a loss or a time-out
+  set ``STATUS.PWR_ERR`` while it let the sequencer try again; the write now
+  wins, as for any register. A request that followed a power-down took the
+  stale power-good still in the synchronizer and then reported a loss; the
+  sequencer now takes power-good only from the third cycle of the request.
+* ``dwell_seq``. Reason: failing bench runs ``copy_commit`` and
+  ``bist_power``. The copy after power-up did not send the set again after
+  a ``CFG_COMMIT`` during it, as the copy before a dwell does. The bank
+  clear that ends BIST, a one-cycle request, was lost in the power-up copy
+  and left BIST busy; it is now held until answered, and the power-up's
+  clear pass answers it. The other one-cycle requests between units
+  (``init_request``, ``cfg_copy_start``, ``centroid_start``, ``stat_frame``
+  at the centroid unit and the partitions' BIST start) were read for the
+  same pattern. Each is taken in every state in which it can arrive.
+* ``loop_ctl``. Reason: failing bench run ``loop_abort``. The integrators
+  took the new sums seven cycles before the steering word, so a loss in
+  between left the aborted step in them. The sums are now taken with the
+  steering word.
+* ``ahb_regs``. Reason: failing run ``bist_bank`` of ``make bench-hyp4``.
+  ``BIST_RESULT`` had 12 bank bits, too few for the 16 banks at
+  ``NUM_HYP = 4``. It now has 16, with the FIFO bit at 16 and the
+  partitions' not-run bits at 23 to 20.
+* ``ahb_bridge``. Reason: failing bench run ``read_reset`` and failing
+  ``make bench-bridge``. An acknowledge already in its synchronizer at a
+  core reset reached the bus side before the reset did, so a read ended with
+  OKAY and the cleared data. The bus side now holds every response four
+  cycles, in which such a reset shows. The core side could leave its down
+  state on the bus side's view of the reset one edge before a request that
+  rose with it, and execute a write that ended with ERROR. The bus side now
+  acknowledges the reset only after its request has been low for three
+  cycles, and the core side first waits 20 cycles, so that no acknowledge
+  left from an earlier reset counts. ``hresetn`` cleared the transfer's
+  address and data while the core side could be taking them. These
+  registers now have no reset and load as the request rises, and after
+  ``hresetn`` the bus side waits 7 cycles for the acknowledge of a request
+  that was crossing. The ERROR window after a reset of both sides grows to
+  12 ``hclk`` cycles, and a core access takes up to four more wait states.

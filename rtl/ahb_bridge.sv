@@ -32,6 +32,7 @@ module ahb_bridge
     BUS_WDATA,
     BUS_REQUEST,
     BUS_WAIT,
+    BUS_CHECK,
     BUS_ERROR1,
     BUS_ERROR2
   } bus_state_t;
@@ -44,6 +45,10 @@ module ahb_bridge
     CORE_ACK
   } core_state_t;
 
+  // Settling times in cycles, see the comments where they are used
+  localparam int ACK_SETTLE = 7;
+  localparam int DOWN_HOLD = 20;
+
   bus_state_t  bus_state;
   core_state_t core_state;
 
@@ -52,10 +57,19 @@ module ahb_bridge
   logic        word_access;
   logic        mapped;
   logic        request;
+  logic [1:0]  request_history;
   logic        core_down_h;
+  logic        down_ack;
   logic        ack_h;
-  logic [1:0]  ack_settle;
+  logic [2:0]  ack_settle;
+  logic [1:0]  check_count;
   logic        ack_clear;
+  logic        raise;
+  logic        launch_read;
+  logic        launch_held;
+  logic [11:0] next_addr;
+  logic        next_write;
+  logic [31:0] next_wdata;
   logic [11:0] bus_addr;
   logic        bus_write;
   logic [31:0] bus_wdata;
@@ -65,6 +79,7 @@ module ahb_bridge
   logic        core_ack;
   logic        request_core;
   logic        down_seen;
+  logic [4:0]  down_hold;
   logic [31:0] core_rdata;
 
   // Decode the address phase
@@ -88,17 +103,33 @@ module ahb_bridge
     .q(ack_h)
   );
 
-  // A reset of the bus side alone clears the acknowledge synchronizer while
-  // the core side may still hold its acknowledge. Trust it two cycles later.
+  // Trust the acknowledge only some cycles after a reset of the bus side.
+  // That reset clears the synchronizer and the request, but a request that
+  // was already crossing can still be executed and acknowledged, and this
+  // acknowledge must be seen before the next request is raised.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       ack_settle <= '0;
-    end else begin
-      ack_settle <= {ack_settle[0], 1'b1};
+    end else if (ack_settle != 3'(ACK_SETTLE)) begin
+      ack_settle <= ack_settle + 3'd1;
     end
   end
 
-  assign ack_clear = ack_settle[1] && !ack_h;
+  assign ack_clear = (ack_settle == 3'(ACK_SETTLE)) && !ack_h;
+  assign raise = ack_clear && !request && !core_down_h && !down_ack;
+
+  // Tell the core side that its reset has been seen, once the request has
+  // been low for three cycles, so that the core side sees the request fall
+  // long before this rise
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      request_history <= '0;
+      down_ack <= 1'b0;
+    end else begin
+      request_history <= {request_history[0], request};
+      down_ack <= core_down_h && !request && (request_history == 2'b00);
+    end
+  end
 
   // Serve the bus
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -108,9 +139,10 @@ module ahb_bridge
       hresp <= 1'b0;
       hrdata <= '0;
       request <= 1'b0;
-      bus_addr <= '0;
-      bus_write <= 1'b0;
-      bus_wdata <= '0;
+      check_count <= '0;
+      next_addr <= '0;
+      next_write <= 1'b0;
+      next_wdata <= '0;
     end else begin
       case (bus_state)
         BUS_IDLE, BUS_ERROR2: begin
@@ -129,12 +161,12 @@ module ahb_bridge
               hresp <= 1'b1;
               bus_state <= BUS_ERROR1;
             end else begin
-              bus_addr <= haddr;
-              bus_write <= hwrite;
+              next_addr <= haddr;
+              next_write <= hwrite;
               hreadyout <= 1'b0;
               if (hwrite) begin
                 bus_state <= BUS_WDATA;
-              end else if (ack_clear) begin
+              end else if (raise) begin
                 request <= 1'b1;
                 bus_state <= BUS_WAIT;
               end else begin
@@ -144,11 +176,11 @@ module ahb_bridge
           end
         end
         BUS_WDATA: begin
-          bus_wdata <= hwdata;
+          next_wdata <= hwdata;
           if (core_down_h) begin
             hresp <= 1'b1;
             bus_state <= BUS_ERROR1;
-          end else if (ack_clear) begin
+          end else if (raise) begin
             request <= 1'b1;
             bus_state <= BUS_WAIT;
           end else begin
@@ -160,7 +192,7 @@ module ahb_bridge
           if (core_down_h) begin
             hresp <= 1'b1;
             bus_state <= BUS_ERROR1;
-          end else if (ack_clear) begin
+          end else if (raise) begin
             request <= 1'b1;
             bus_state <= BUS_WAIT;
           end
@@ -173,8 +205,25 @@ module ahb_bridge
           end else if (ack_h) begin
             request <= 1'b0;
             hrdata <= core_rdata;
+            check_count <= '0;
+            bus_state <= BUS_CHECK;
+          end
+        end
+        BUS_CHECK: begin
+          // A core reset clears the read data and the acknowledge, but an
+          // acknowledge already in its synchronizer arrives ahead of the
+          // reset's own. Hold the response until a reset that asserted
+          // before the data was taken has passed u_core_down_sync, which
+          // takes up to four cycles with a wire of one hclk period and a
+          // first stage that resolves late.
+          if (core_down_h) begin
+            hresp <= 1'b1;
+            bus_state <= BUS_ERROR1;
+          end else if (check_count == 2'd3) begin
             hreadyout <= 1'b1;
             bus_state <= BUS_IDLE;
+          end else begin
+            check_count <= check_count + 2'd1;
           end
         end
         BUS_ERROR1: begin
@@ -189,6 +238,24 @@ module ahb_bridge
     end
   end
 
+  // Load the transfer as its request rises, and hold it until the next one.
+  // These registers have no reset, so that a reset of the bus side never
+  // changes a transfer that the core side may be taking.
+  assign launch_read = ((bus_state == BUS_IDLE) || (bus_state == BUS_ERROR2)) && accept && word_access
+                       && mapped && (haddr != REG_ID) && !hwrite && raise;
+  assign launch_held = ((bus_state == BUS_WDATA) || (bus_state == BUS_REQUEST)) && raise;
+
+  always_ff @(posedge hclk) begin
+    if (launch_read) begin
+      bus_addr <= haddr;
+      bus_write <= 1'b0;
+    end else if (launch_held) begin
+      bus_addr <= next_addr;
+      bus_write <= next_write;
+      bus_wdata <= (bus_state == BUS_WDATA) ? hwdata : next_wdata;
+    end
+  end
+
   // Synchronize the bus side's request
   sync_2ff u_request_sync (
     .clk(clk_core),
@@ -197,24 +264,25 @@ module ahb_bridge
     .q(request_core)
   );
 
-  // Return the bus side's view of the core's reset, so that the core side
-  // knows when the bus side has seen it
+  // Return the bus side's acknowledge of the core's reset
   sync_2ff u_down_seen_sync (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .d(core_down_h),
+    .d(down_ack),
     .q(down_seen)
   );
 
   // Execute on the core side
   // After a core reset the bridge stays down until the bus side has seen it
-  // down and no request is up. A request made before the reset is then ended
-  // with ERROR by the bus side, which drops it in the cycle after it sees the
-  // core down, so it never executes, however short the reset.
+  // and has held its request low for three cycles, so a request that the bus
+  // side ends with ERROR never executes, however short the reset. DOWN_HOLD
+  // cycles pass first, longer than the bus side takes to see the reset, so
+  // that an acknowledge left from an earlier reset is not taken for this one.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_state <= CORE_DOWN;
       core_down <= 1'b1;
+      down_hold <= '0;
       core_ack <= 1'b0;
       core_rdata <= '0;
       reg_request <= 1'b0;
@@ -225,7 +293,9 @@ module ahb_bridge
       reg_request <= 1'b0;
       case (core_state)
         CORE_DOWN: begin
-          if (down_seen && !request_core) begin
+          if (down_hold != 5'(DOWN_HOLD)) begin
+            down_hold <= down_hold + 5'd1;
+          end else if (down_seen && !request_core) begin
             core_down <= 1'b0;
             core_state <= CORE_IDLE;
           end

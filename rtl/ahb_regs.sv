@@ -289,7 +289,7 @@ module ahb_regs
           REG_CNT_TURN: reg_rdata <= 32'(count_turn);
           REG_CNT_FOLD: reg_rdata <= 32'(count_fold);
           REG_BIST: reg_rdata <= {28'd0, bist_refused, bist_done, status_bist_busy, 1'b0};
-          REG_BIST_RESULT: reg_rdata <= {12'd0, bist_not_run, 3'd0, bist_fifo_fail, 12'(bist_bank_fail)};
+          REG_BIST_RESULT: reg_rdata <= {8'd0, bist_not_run, 3'd0, bist_fifo_fail, 16'(bist_bank_fail)};
           default: reg_rdata <= '0;
         endcase
       end

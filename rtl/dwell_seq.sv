@@ -87,6 +87,8 @@ module dwell_seq
   logic                steps_idle;
   logic                analysis_busy;
   logic                open_dwell;
+  logic                clear_pending;
+  logic                clear_wanted;
 
   assign dwell_last = (dwell_length < 24'(DWELL_MIN)) ? 24'(DWELL_MIN - 1) : dwell_length - 24'd1;
   assign steps_idle = (step_active == '0);
@@ -118,6 +120,11 @@ module dwell_seq
       end
     end
   end
+
+  // BIST asks for the bank clear for one cycle, which can meet a power-up's
+  // copy or a loss in the middle of a clear pass, so the request is held
+  // until it is answered.
+  assign clear_wanted = clear_request || clear_pending;
 
   // Track the centroid and loop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -153,7 +160,11 @@ module dwell_seq
       stat_dwell <= 1'b0;
       turnover <= 1'b0;
       dwell_done_event <= 1'b0;
+      clear_pending <= 1'b0;
     end else begin
+      if (clear_request) begin
+        clear_pending <= 1'b1;
+      end
       init_done <= 1'b0;
       clear_done <= 1'b0;
       cfg_copy_start <= 1'b0;
@@ -179,7 +190,10 @@ module dwell_seq
       end else begin
         case (state)
           IDLE: begin
-            clear_done <= clear_request;
+            if (clear_wanted) begin
+              clear_done <= 1'b1;
+              clear_pending <= 1'b0;
+            end
             if (init_request) begin
               cfg_copy_start <= 1'b1;
               cfg_copy_valid <= 1'b1;
@@ -188,11 +202,14 @@ module dwell_seq
             end
           end
           INIT_COPY: begin
-            if (cfg_copy_index == CFG_LAST) begin
+            if (cfg_copy_index != CFG_LAST) begin
+              cfg_copy_index <= cfg_copy_index + 4'd1;
+            end else if (cfg_pending) begin
+              cfg_copy_start <= 1'b1;
+              cfg_copy_index <= '0;
+            end else begin
               cfg_copy_valid <= 1'b0;
               state <= INIT_FLUSH;
-            end else begin
-              cfg_copy_index <= cfg_copy_index + 4'd1;
             end
           end
           INIT_FLUSH: begin
@@ -203,13 +220,17 @@ module dwell_seq
           INIT_CLEAR: begin
             if (steps_idle && (step_issue == '0)) begin
               init_done <= 1'b1;
+              if (clear_wanted) begin
+                clear_done <= 1'b1;
+                clear_pending <= 1'b0;
+              end
               state <= READY;
             end
           end
           READY: begin
             if (!part_ready) begin
               state <= IDLE;
-            end else if (clear_request) begin
+            end else if (clear_wanted) begin
               cmd_clear <= '1;
               state <= CLEAR;
             end else if (open_dwell) begin
@@ -221,6 +242,7 @@ module dwell_seq
           CLEAR: begin
             if (steps_idle && (step_issue == '0)) begin
               clear_done <= 1'b1;
+              clear_pending <= 1'b0;
               state <= READY;
             end
           end

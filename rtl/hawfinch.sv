@@ -120,6 +120,7 @@ module hawfinch
   logic [SUM_BITS-1:0]                    centroid_peak;
   logic                                   background_ready;
   logic                                   analysis_abort;
+  logic                                   frame_step;
   logic                                   dwell_row_valid;
   logic [8*COUNT_BITS-1:0]                dwell_row_counts;
   logic                                   track_row_valid;
@@ -265,7 +266,7 @@ module hawfinch
     .win_x_next(win_x_next),
     .win_y_next(win_y_next),
     .dwell_done_event(dwell_done_event),
-    .frame_done_event(loop_done && tracking),
+    .frame_done_event(loop_done && frame_step),
     .pwr_err_event(pwr_err_event),
     .bist_done_event(bist_done_event),
     .ro_drop_changed(ro_drop_changed),
@@ -413,6 +414,17 @@ module hawfinch
     .row_valid(dwell_row_valid),
     .row_counts(dwell_row_counts)
   );
+
+  // Mark a loop step as a frame's from its close, which may come just before tracking ends
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      frame_step <= 1'b0;
+    end else if (stat_frame) begin
+      frame_step <= 1'b1;
+    end else if (loop_done || power_abort || analysis_abort) begin
+      frame_step <= 1'b0;
+    end
+  end
 
   // Tracking counters
   trk_count u_trk_count (

@@ -44,6 +44,8 @@ module loop_ctl (
   logic signed [11:0]  error_y;
   logic signed [23:0]  integral_x;
   logic signed [23:0]  integral_y;
+  logic signed [23:0]  integral_x_next;
+  logic signed [23:0]  integral_y_next;
   logic signed [24:0]  integral_x_sum;
   logic signed [24:0]  integral_y_sum;
   logic [7:0]          multiplier_gain;
@@ -146,7 +148,7 @@ module loop_ctl (
           end
           4'd2: begin
             multiplier_gain <= ki;
-            multiplier_operand <= integral_x;
+            multiplier_operand <= integral_x_next;
             step <= 4'd3;
           end
           4'd3: begin
@@ -157,7 +159,7 @@ module loop_ctl (
           4'd4: begin
             term <= product;
             multiplier_gain <= ki;
-            multiplier_operand <= integral_y;
+            multiplier_operand <= integral_y_next;
             step <= 4'd5;
           end
           4'd5: begin
@@ -192,16 +194,25 @@ module loop_ctl (
   end
 
   // Integrate, a gain write clears
+  // The sums are kept aside until the steering word goes out, so that an
+  // aborted step leaves the integrators as they were.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       integral_x <= '0;
       integral_y <= '0;
+      integral_x_next <= '0;
+      integral_y_next <= '0;
     end else if (gain_write) begin
       integral_x <= '0;
       integral_y <= '0;
+      integral_x_next <= '0;
+      integral_y_next <= '0;
     end else if (!abort && (step == 4'd1)) begin
-      integral_x <= clamp_integral(integral_x_sum);
-      integral_y <= clamp_integral(integral_y_sum);
+      integral_x_next <= clamp_integral(integral_x_sum);
+      integral_y_next <= clamp_integral(integral_y_sum);
+    end else if (!abort && (step == 4'd8)) begin
+      integral_x <= integral_x_next;
+      integral_y <= integral_y_next;
     end
   end
 

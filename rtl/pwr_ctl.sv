@@ -107,7 +107,7 @@ module pwr_ctl
         stat_acq_on <= 1'b0;
         abort <= 1'b1;
         blocked <= !ctrl_write;
-        pwr_err <= 1'b1;
+        pwr_err <= !ctrl_write;
         pwr_err_event <= 1'b1;
       end else begin
         case (state)
@@ -119,13 +119,16 @@ module pwr_ctl
             end
           end
           REQUEST: begin
-            if (good) begin
+            // Take power-good only once the synchronizer holds a value
+            // sampled after the request, because the board may drop it
+            // just as a power-down ends.
+            if (good && (timer >= 12'd2)) begin
               timer <= '0;
               state <= SETTLE;
             end else if (timer == 12'(PWR_TIMEOUT_CYCLES - 1)) begin
               pwr_acq_req <= 1'b0;
               blocked <= !ctrl_write;
-              pwr_err <= 1'b1;
+              pwr_err <= !ctrl_write;
               pwr_err_event <= 1'b1;
               state <= OFF;
             end else begin

@@ -70,7 +70,7 @@ module trk_count
       flushing <= 1'b0;
       shift_rows <= 1'b0;
       row_valid <= 1'b0;
-    end else if (!enable) begin
+    end else if (!enable && (flushing || (handoff_step == '0))) begin
       stat_frame <= 1'b0;
       filter_hold <= 1'b0;
       handoff_step <= '0;
@@ -78,8 +78,10 @@ module trk_count
       shift_rows <= 1'b0;
       row_valid <= 1'b0;
     end else begin
+      // Finish the rows of a closed frame when tracking ends, because the
+      // centroid unit has already started on it
       stat_frame <= frame_close;
-      if (frame_close || !enable_q) begin
+      if (frame_close || (enable && !enable_q)) begin
         filter_hold <= 1'b1;
         flushing <= !enable_q;
         handoff_step <= 4'd1;

@@ -78,7 +78,7 @@ reason = "lockup latches in the top's scan chain where it passes from the hclk a
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "every register is at most 24 bits wide, so write data bits 31 to 24 are not stored, and the slave inserts no wait state in a burst, so SEQ and NONSEQ transfers are taken alike on htrans[1]"
+reason = "no register stores write data above bit 23, so hwdata bits 31 to 24 go unread. An AHB-Lite slave may take SEQ like NONSEQ, and IDLE and BUSY both have htrans[1] low, so htrans[1] alone decides whether a transfer is taken"
 
 # Clock-domain crossings
 [[crossing]]
@@ -111,8 +111,8 @@ reason = "levels of the FIFO's reset handshakes, its BIST stop handshake and the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.u_bridge.request", "u_ahb_regs.u_bridge.core_ack", "u_ahb_regs.u_bridge.core_down", "u_ahb_regs.u_bridge.u_core_down_sync.q"]
-reason = "the AHB bridge's request and acknowledge levels, the core's reset state, and the bus side's view of that state returned to clk_core, each through sync_2ff"
+from = ["u_ahb_regs.u_bridge.request", "u_ahb_regs.u_bridge.core_ack", "u_ahb_regs.u_bridge.core_down", "u_ahb_regs.u_bridge.down_ack"]
+reason = "the AHB bridge's request and acknowledge levels, the core's reset state, and the bus side's acknowledge of that reset returned to clk_core, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"

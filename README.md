@@ -45,6 +45,7 @@ release keeps the platform's table.
 | Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 4.41 mV (0.37%), VDD 2.90 mV (0.24%), VDD_ACQ 2.57 mV (0.21%); partition VSS 0.548 mV (0.046%), VDD_ACQ 0.453 mV | release 1.1 build (equal to hawfinch run 12 and fold_part run 11) |
 | Power | | 112.26 mW at the top, each partition 20.72 mW | release 1.1 build |
 | Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, release 1.1 build |
+| Size | about 79,000 cells and 13 SRAMs at three hypotheses per partition, 2 to 4 accepted | two hypotheses per partition: partition 27,832 cells, top 22,343 cells, both from synthesis | fold_part run 11, hawfinch run 12 (runs/signoff.csv) |
 | DRC and LVS | clean, no waiver | clean at both levels, and at the release bars | release 1.1 build |
 | Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass (four gates at 200.5 to 209.4, within 220) | release 1.1 build, `make antenna` (as in hawfinch run 12) |
 | Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` in the release 1.1 build |
@@ -112,7 +113,7 @@ Open:
   `scan_in[1]` inside partitions 1 and 3, and an address input inside the
   FIFO SRAM. Until those nets have diodes that the deck counts, the option
   is not the default.
-- The RTL differs from the interface document in six cases listed
+- The RTL differs from the interface document in the cases listed
   under Known deviations in doc/interface.rst.
 - Partition views are optimistic at the partition's inputs by up to 0.174 ns
   at setup on functional inputs, 0.391 ns on `rst_n` and 0.467 ns on
