@@ -71,6 +71,8 @@ ci:
 	$(MAKE) --no-print-directory scan-selftest
 	$(MAKE) --no-print-directory function-hawfinch
 	$(MAKE) --no-print-directory function-fold_part
+	$(MAKE) --no-print-directory bench-bridge
+	$(MAKE) --no-print-directory bench-hyp4
 	$(MAKE) --no-print-directory ci-fold_part
 	$(MAKE) --no-print-directory check-floorplan-fails
 	$(MAKE) --no-print-directory fold_part-views FOLD_PART_ABSTRACT_ODB=3_place.odb
@@ -82,14 +84,16 @@ ci:
 	$(MAKE) --no-print-directory handoff-files-fails
 	$(MAKE) --no-print-directory sdc-exceptions-fails
 	$(MAKE) --no-print-directory lef-keepout-fails
-	@echo "ci: 15 passed, 0 failed"
+	@echo "ci: 17 passed, 0 failed"
 
 # Every level from a clean checkout to GDS, then the full sign-off of each and the project's own
 # checks on the final netlists. Every check runs, and the target fails if any of them failed.
 # The partition's sign-off runs beside the top's flow, and the own checks beside the top's
 # sign-off, each with its own cores (8 for a flow, SIGNOFF_JOBS for a sign-off); the checks that
 # read the top sign-off's bench logs run after it. A sign-off's output is in $(BUILD)/signoff/NAME.log.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this build's figures.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := fold_part-route-clock hawfinch-route-clock scan-trace scan-check scan-check-fails \
   four-state-turnover four-state-turnover-fails four-state-track four-state-track-fails \
   four-state-dwell four-state-dwell-fails four-state-timeout four-state-timeout-fails \
@@ -98,7 +102,7 @@ OWN_CHECKS := fold_part-route-clock hawfinch-route-clock scan-trace scan-check s
   targets-layout-fails targets-clock targets-clock-fails boundary-compare handoff-files \
   handoff-files-fails lef-keepout-fails
 OWN_CHECKS_AFTER_SIGNOFF := targets-bench targets-bench-fails
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1) \
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) \
   > $(BUILD)/signoff/$(1).log 2>&1
 
 .PHONY: signoff
