@@ -130,9 +130,10 @@ domain element, scope, supply and signal name must resolve. Every domain that
 can be off must have an isolation strategy for its outputs. Each named clamp
 must be an AND2 cell of the kit whose one input is a partition output and
 whose other input is ``clamp_n``, through buffers only. Every output pin of a
-partition must reach the top through a named clamp alone. Synthesis removes
-the clamps of the unread ``bist_fail[3:2]``, and the check accepts those
-eight missing cells because their pins drive nothing.
+partition must reach the top through a named clamp alone. The floorplan
+removes the clamps of the unread ``bist_fail[3:2]`` as dead logic, and the
+check accepts those eight missing cells because their pins then drive
+nothing.
 
 IR drop
 ~~~~~~~
@@ -306,8 +307,9 @@ of ``hawfinch``:
      - 4
      - 0
 
-The top reads no ``bist_fail[3:2]`` at ``NUM_HYP = 2``, so synthesis removes
-their two gates, and each partition keeps 153 clamps and holds. The
+The top reads no ``bist_fail[3:2]`` at ``NUM_HYP = 2``, so the floorplan
+removes their two gates as dead logic, and each partition keeps 153 clamps
+and holds. The
 floorplan places all 612 in the spine rows in front of their partition pins
 (top run 01). The input holds keep each functional input pin of a partition
 at 0 while VDD_ACQ is off.

@@ -32,7 +32,8 @@ rename set_isolation openroad_set_isolation
 # Track scopes: instance path, master (empty for the block itself), file and UPF objects
 proc push_scope {path master file} {
   lappend ::scopes [dict create path $path master $master file $file \
-    ports {} nets {} sets {} domains {} states {} psts {}]
+    ports {} nets {} sets {} domains {} states {} psts {} powers {} primaries {} links {} \
+    offs {} isolations {} cells {} absent {}]
 }
 
 proc scope {} {
@@ -72,6 +73,29 @@ proc find_instance {name} {
     }
   }
   return {}
+}
+
+# Find a leaf cell by its RTL name. Synthesis joins flattened levels with '.' and keeps '/' for
+# kept modules, so every mix of the two is tried, with and without escaped brackets.
+proc find_cell {name} {
+  set parts [split [scope_get path]$name /]
+  set names [list [lindex $parts 0]]
+  foreach part [lrange $parts 1 end] {
+    set joined {}
+    foreach head $names {
+      lappend joined $head.$part $head/$part
+    }
+    set names $joined
+  }
+  foreach candidate $names {
+    foreach form [list $candidate [string map {[ \\[ ] \\]} $candidate]] {
+      set inst [$::block findInst $form]
+      if {$inst ne "NULL"} {
+        return $inst
+      }
+    }
+  }
+  return ""
 }
 
 # Find a net, an instance pin or a hierarchical port for a signal name
@@ -215,6 +239,9 @@ proc connect_supply_net {net args} {
       if {![scope_has ports $port]} {
         miss "[where]: connect_supply_net $net names supply port $port, which is not created"
       }
+      set links [scope_get links]
+      dict lappend links $net $port
+      scope_add links $net [dict get $links $net]
       continue
     }
 
@@ -279,6 +306,9 @@ proc create_supply_set {name args} {
     if {![scope_has nets $net]} {
       miss "[where]: supply set $name names supply net $net, which is not created"
     }
+    if {$role eq "power"} {
+      scope_add powers $name $net
+    }
   }
   scope_add sets $name
   count {supply sets}
@@ -297,6 +327,9 @@ proc associate_supply_set {name args} {
     if {$role ni {primary default_isolation default_retention}} {
       miss "[where]: handle $handle is not a known handle of a domain"
     }
+    if {$role eq "primary"} {
+      scope_add primaries $domain $name
+    }
   }
 }
 
@@ -307,6 +340,9 @@ proc add_port_state {port args} {
   }
   foreach state [option $options -state] {
     scope_add states "$port [lindex $state 0]"
+    if {[string tolower [lindex $state 1]] eq "off"} {
+      scope_add offs $port [lindex $state 0]
+    }
   }
 }
 
@@ -342,13 +378,249 @@ proc add_pst_state {name args} {
   count {power states}
 }
 
+# Walk back from a net through buffers, giving each net on the way
+proc nets_back {net} {
+  set nets {}
+  while {$net ne "NULL" && [llength $nets] < 100} {
+    lappend nets $net
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set net [[buffer_input [$driver getInst]] getNet]
+  }
+  return $nets
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc pin_name {iterm} {
+  return [string map {\\[ [ \\] ]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc source_name {net} {
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    return [pin_name $driver]
+  }
+  foreach bterm [$net getBTerms] {
+    return "block pin [$bterm getName]"
+  }
+  return "no driver"
+}
+
+# Give the loads of a net past any buffers, each as instance and pin, or a block pin
+proc loads_past_buffers {net} {
+  set loads {}
+  set todo [list $net]
+  set seen {}
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend todo [$output getNet]
+          }
+        }
+      } else {
+        lappend loads [list [$inst getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend loads [list {} [$bterm getName]]
+    }
+  }
+  return $loads
+}
+
+# Give the leaf instances of a domain's elements
+proc element_cells {domain {report 1}} {
+  set elements {}
+  foreach element [dict get [scope_get domains] $domain] {
+    set found [find_instance $element]
+    if {[lindex $found 0] eq "leaf"} {
+      dict set elements [[lindex $found 1] getName] 1
+    } elseif {[llength $found] && $report} {
+      miss "[where]: element $element of $domain is a module instance, whose outputs are not traced"
+    }
+  }
+  return $elements
+}
+
+# Check the named cells of a strategy. Each must be a kit AND gate in the parent, enabled by the
+# isolation signal and fed by an output of the domain.
+proc check_cells {name domain entries signal_net options} {
+  set elements [element_cells $domain]
+  set clamp [option $options -clamp_value]
+  set sense [option $options -isolation_sense]
+  if {$clamp ne "0" || $sense ne "low"} {
+    miss "[where]: isolation $name clamps to [expr {$clamp eq {} ? {no value} : $clamp}] with\
+      [expr {$sense eq {} ? {high} : $sense}] sense, but its AND cells hold 0 while the enable is low"
+  }
+  if {[option $options -location] ne "parent"} {
+    miss "[where]: isolation $name names cells in the parent of $domain, but its location is\
+      [expr {[option $options -location] eq {} ? {self} : [option $options -location]}]"
+  }
+
+  # Repair can leave the signal's name on any net of its buffer tree, so an input also counts
+  # as enabled when it shares the signal's driver
+  set signal_source [source_name [lindex [nets_back $signal_net] end]]
+
+  # Named cells
+  set inputs [expr {[dict exists [scope_get cells] $domain] ? [dict get [scope_get cells] $domain] : {}}]
+  set missing [expr {[dict exists [scope_get absent] $domain] ? [dict get [scope_get absent] $domain] : {}}]
+  foreach entry $entries {
+    lassign $entry cell pin
+    if {[llength $entry] != 2} {
+      miss "[where]: isolation $name has an entry {$entry}, which is not an instance and a port"
+      continue
+    }
+    set inst [find_cell $cell]
+    if {$inst eq ""} {
+      lappend missing $cell
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_and2_* $master]} {
+      miss "[where]: isolation $name names $cell, a $master, which is not an AND2 cell of the kit"
+      continue
+    }
+    set output [$inst findITerm $pin]
+    if {$output eq "NULL" || ![$output isOutputSignal]} {
+      miss "[where]: isolation $name names pin $pin of $cell, which is not an output of $master"
+      continue
+    }
+    set enables {}
+    set data {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        lappend data $iterm
+        continue
+      }
+      set nets [nets_back [$iterm getNet]]
+      if {[lsearch -exact [lmap net $nets {$net getName}] [$signal_net getName]] >= 0 || \
+          ($signal_source ne "no driver" && [source_name [lindex $nets end]] eq $signal_source)} {
+        lappend enables $iterm
+      } else {
+        lappend data $iterm
+      }
+    }
+    if {[llength $enables] != 1 || [llength $data] != 1} {
+      miss "[where]: isolation $name names $cell, which has [llength $enables] inputs on\
+        [$signal_net getName], not one"
+      continue
+    }
+    set data [lindex $data 0]
+    set source ""
+    if {[$data getNet] ne "NULL"} {
+      set net [lindex [nets_back [$data getNet]] end]
+      set source [driver_of $net]
+    }
+    if {$source eq "" || ![dict exists $elements [[$source getInst] getName]]} {
+      miss "[where]: isolation $name names $cell, whose input [[$data getMTerm] getName] comes from\
+        [expr {[$data getNet] eq {NULL} ? {no net} : [source_name $net]}], not from an output of $domain"
+      continue
+    }
+    if {[dict exists $inputs "[$inst getName] [[$data getMTerm] getName]"]} {
+      miss "[where]: isolation $name names $cell, which is named before"
+      continue
+    }
+    dict set inputs "[$inst getName] [[$data getMTerm] getName]" 1
+    count {isolation cells}
+  }
+
+  scope_add cells $domain $inputs
+  scope_add absent $domain $missing
+}
+
+# Check that every output of a domain reaches the parent through the named cells alone
+proc check_outputs {domain} {
+  set elements [element_cells $domain 0]
+  set inputs [dict get [scope_get cells] $domain]
+  set missing [dict get [scope_get absent] $domain]
+  set idle {}
+  foreach element [dict keys $elements] {
+    foreach iterm [[$::block findInst $element] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set loads {}
+      if {[$iterm getNet] ne "NULL"} {
+        set loads [loads_past_buffers [$iterm getNet]]
+      }
+      if {![llength $loads]} {
+        lappend idle [pin_name $iterm]
+        continue
+      }
+      set open {}
+      foreach load $loads {
+        lassign $load inst pin
+        if {![dict exists $inputs "$inst $pin"] && ![dict exists $elements $inst]} {
+          lappend open [expr {$inst eq "" ? "block pin $pin" : [string map {\\[ [ \\] ]} $inst/$pin]}]
+        }
+      }
+      if {[llength $open]} {
+        miss "[where]: output [pin_name $iterm] of $domain reaches [lindex $open 0] without a named\
+          isolation cell[expr {[llength $open] > 1 ? " (and [expr {[llength $open] - 1}] more loads)" : ""}]"
+      }
+    }
+  }
+
+  # The floorplan removes a clamp that nothing reads as dead logic, so cells missing from the
+  # netlist are accepted up to the number of outputs that drive nothing
+  if {[llength $idle]} {
+    puts "upf_read: note: [where]: [llength $idle] outputs of $domain drive nothing: [join $idle {, }]"
+  }
+  if {[llength $missing] && [llength $missing] <= [llength $idle]} {
+    puts "upf_read: note: [where]: [llength $missing] named cells of $domain are not in the netlist,\
+      taken as the removed clamps of those outputs: [join $missing {, }]"
+  } else {
+    foreach cell $missing {
+      miss "[where]: an isolation strategy of $domain names $cell, which is not in the netlist"
+    }
+  }
+}
+
 proc set_isolation {name args} {
-  set options [parse_options set_isolation $args \
-    {-domain -applies_to -clamp_value -isolation_signal -isolation_sense -location} {}]
+  set options [parse_options set_isolation $args {-domain -applies_to -clamp_value -isolation_signal \
+    -isolation_sense -location -isolation_supply_set -instance} {}]
   set domain [option $options -domain]
   if {![scope_has domains $domain]} {
     miss "[where]: isolation $name names power domain $domain, which is not created"
   }
+  set signal_net ""
   if {[dict exists $options -isolation_signal]} {
     set signal [dict get $options -isolation_signal]
     set found [find_signal $signal]
@@ -356,13 +628,106 @@ proc set_isolation {name args} {
       miss "[where]: isolation signal $signal of $name is not a net or pin in the netlist$::signal_hint"
     } else {
       puts "upf_read: [where]: isolation $name on $domain, signal $signal found as $found"
+      set kind [lindex [split $found] 0]
+      if {$kind eq "net"} {
+        set signal_net [$::block findNet [string range $found 4 end]]
+      } elseif {$kind eq "pin"} {
+        set slash [string last / $signal]
+        set iterm [[find_cell [string range $signal 0 [expr {$slash - 1}]]] findITerm \
+          [string range $signal [expr {$slash + 1}] end]]
+        set signal_net [$iterm getNet]
+      }
     }
   }
-  puts "upf_read: note: [where]: isolation $name asks a UPF tool to insert isolation cells for $domain"
+  set supply [option $options -isolation_supply_set]
+  if {$supply ne "" && ![scope_has sets $supply]} {
+    miss "[where]: isolation $name names supply set $supply, which is not created"
+  }
+  scope_add isolations $name [dict create domain $domain supply $supply \
+    applies [expr {[dict exists $options -applies_to] ? [dict get $options -applies_to] : "both"}]]
+
+  # Check the named cells
+  set entries [concat {*}[option $options -instance]]
+  if {![llength $entries]} {
+    puts "upf_read: note: [where]: isolation $name asks a UPF tool to insert isolation cells for $domain"
+  } elseif {$signal_net eq "" || $signal_net eq "NULL"} {
+    miss "[where]: isolation $name names [llength $entries] cells, which are not checked without a net\
+      for its isolation signal"
+  } elseif {[scope_has domains $domain]} {
+    check_cells $name $domain $entries $signal_net $options
+    puts "upf_read: note: [where]: isolation $name names [llength $entries]\
+      [expr {[llength $entries] == 1 ? {cell} : {cells}}] for $domain, so a UPF tool takes the named cells as its\
+      isolation cells and inserts none"
+  }
   count {isolation strategies}
+
+  # OpenROAD's set_isolation takes neither the supply set nor the cells
   if {[llength $::scopes] == 1} {
-    openroad_set_isolation $name {*}$args
+    set openroad_args {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+      if {[lindex $args $index] in {-instance -isolation_supply_set}} {
+        incr index
+      } else {
+        lappend openroad_args [lindex $args $index]
+      }
+    }
+    openroad_set_isolation $name {*}$openroad_args
     lappend ::openroad_isolations $name
+  }
+}
+
+# Give the port state that turns a supply set's power off, or nothing
+proc supply_off {set} {
+  if {![dict exists [scope_get powers] $set]} {
+    return ""
+  }
+  set net [dict get [scope_get powers] $set]
+  set ports [list $net]
+  if {[dict exists [scope_get links] $net]} {
+    lappend ports {*}[dict get [scope_get links] $net]
+  }
+  foreach port $ports {
+    if {[dict exists [scope_get offs] $port]} {
+      return "$port state [dict get [scope_get offs] $port]"
+    }
+  }
+  return ""
+}
+
+# Check that the outputs of every domain that can be off are isolated, from an always-on supply
+proc check_domains {} {
+  dict for {name strategy} [scope_get isolations] {
+    set off [supply_off [dict get $strategy supply]]
+    if {$off ne ""} {
+      miss "[where]: isolation $name is supplied by [dict get $strategy supply], which is off in $off"
+    }
+  }
+  dict for {domain elements} [scope_get domains] {
+    if {![llength $elements]} {
+      continue
+    }
+    if {![dict exists [scope_get primaries] $domain]} {
+      miss "[where]: power domain $domain has no primary supply set"
+      continue
+    }
+    set off [supply_off [dict get [scope_get primaries] $domain]]
+    if {$off eq ""} {
+      continue
+    }
+    set strategies {}
+    dict for {name strategy} [scope_get isolations] {
+      if {[dict get $strategy domain] eq $domain && [dict get $strategy applies] in {outputs both}} {
+        lappend strategies $name
+      }
+    }
+    if {![llength $strategies]} {
+      miss "[where]: power domain $domain is off in $off, and no isolation strategy applies to its outputs"
+      continue
+    }
+    puts "upf_read: [where]: power domain $domain is off in $off, outputs isolated by [join $strategies {, }]"
+    if {[dict exists [scope_get cells] $domain]} {
+      check_outputs $domain
+    }
   }
 }
 
@@ -385,6 +750,7 @@ proc load_upf {file args} {
   puts "upf_read: [where]: loading $file into $scope_name"
   push_scope "[scope_get path]$scope_name/" $master $path
   source $path
+  check_domains
 
   # Keep the scope's supply ports, which a net of the parent should connect
   set ports [dict keys [scope_get ports]]
@@ -404,6 +770,8 @@ set openroad_isolations {}
 push_scope "" "" $upf_file
 if {[catch {read_upf -file $upf_file} message]} {
   miss "the read stopped: $message"
+} else {
+  check_domains
 }
 
 # Note the supply ports of loaded scopes that no net connects
