@@ -25,7 +25,7 @@ CLOCKS = ("clk_core", "clk_ro", "hclk")
 
 # clock pin of each kind of storage cell, and whether it stores on the rising edge there
 CLOCK_PINS = (("CLK", True), ("GATE_N", True), ("GATE", False))
-FIFO_RESULT_BIT = 12
+FIFO_RESULT_BIT = 16
 
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")

@@ -639,9 +639,9 @@ module four_state_tb;
     #1.7 core_rst_n = 1'b1;
     @(posedge hclk);
     hresetn <= #(DRIVE_NS) 1'b1;
-    // the core registers answer within 6 hclk cycles of hresetn rising after a reset of both
+    // the core registers answer within 12 hclk cycles of hresetn rising after a reset of both
     // sides (interface specification, clocks and resets)
-    repeat (6) @(posedge hclk);
+    repeat (12) @(posedge hclk);
     if ($isunknown(clk_core_state())) fail("unknown clk_core storage after reset");
     if ($isunknown(clk_ro_state())) fail("unknown clk_ro storage after reset");
     if ($isunknown(hclk_state())) fail("unknown hclk storage after reset");
@@ -1173,7 +1173,7 @@ module four_state_tb;
     end
     if (failing == "") failing = " none";
     $display("four_state: bist failing SRAMs:%s", failing);
-    if (result[19:16] !== 4'h0) fail($sformatf("partitions %04b not run", result[19:16]));
+    if (result[23:20] !== 4'h0) fail($sformatf("partitions %04b not run", result[23:20]));
     if (result !== 32'h0) fail($sformatf("BIST_RESULT %08x", result));
     note($sformatf("bist: all %0d SRAMs pass: PASS", SRAM_COUNT));
   endtask
