@@ -129,8 +129,12 @@ netlists, and ``make upf-check-final`` against the final databases. Every
 domain element, scope, supply and signal name must resolve. Every domain that
 can be off must have an isolation strategy for its outputs. Each named clamp
 must be an AND2 cell of the kit whose one input is a partition output and
-whose other input is ``clamp_n``, through buffers only. Every output pin of a
-partition must reach the top through a named clamp alone. The floorplan
+whose other input is ``clamp_n``, through buffers and delay cells only.
+Every output pin of a partition must reach the top through a named clamp
+alone, past buffers, delay cells and antenna diodes. The hold repair of the
+top places delay cells between a partition pin and its clamp (76 of them in
+top run 15), and like the clamp's own input these see a floating input while
+VDD_ACQ is off. The floorplan
 removes the clamps of the unread ``bist_fail[3:2]`` as dead logic, and the
 check accepts those eight missing cells because their pins then drive
 nothing.

@@ -401,8 +401,15 @@ proc driver_of {net} {
   return ""
 }
 
+# Buffers and the hold repair's delay cells pass a signal on unchanged
 proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+# Antenna diodes hang on a net without being a load of it
+proc is_diode {inst} {
+  return [string match sg13g2_antenna* [[$inst getMaster] getName]]
 }
 
 proc buffer_input {inst} {
@@ -445,6 +452,9 @@ proc loads_past_buffers {net} {
         continue
       }
       set inst [$iterm getInst]
+      if {[is_diode $inst]} {
+        continue
+      }
       if {[is_buffer $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
