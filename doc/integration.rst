@@ -9,7 +9,8 @@ edge. The top runs on the always-on supply VDD, and the partitions run on
 VDD_ACQ, which the chip switches off once the terminal tracks. Both supplies
 are 1.2 V on the common ground VSS.
 
-Both levels pass sign-off in release 1.1. Each figure below names the run
+Both levels pass sign-off in release 1.1, and again at the RTL of top run 15
+(``bea8e32``), which is not a release yet. Each figure below names the run
 record that gave it.
 
 Pins and supply taps
@@ -521,22 +522,19 @@ When you use the files, note the following:
 Open items
 ----------
 
-Both levels pass their sign-off. Release 1.1, a ``make signoff`` and
-``signoff run --release`` at both levels from a clean checkout of ``b736cff``
-(RTL of ``2ba2d6b``, with the bridge fix), repeats the figures of partition
-run 11 and top run 12: at the top, setup +0.207 ns at slow and hold
-+0.095 ns at fast. Release 1.0 was made from the RTL before that fix.
+Both levels pass their sign-off at the RTL of ``bea8e32``: a ``make
+signoff`` on a new machine rebuilt both, the partition equal to release 1.1,
+and the top laid out again in top run 15 (setup +0.066 ns at slow, hold
++0.098 ns at fast). ``signoff run --release`` has not run on that build, so
+release 1.1 (``b736cff``, RTL of ``2ba2d6b``) is the last release.
 
 * The LEF of release 1.1 blocks every layer over the whole outline, the
   south-east keep-out included. The flow's views open the keep-out from the
   commit that added ``scripts/lef_keepout.py`` on, which no release has
-  carried yet. Run on a copy of the release 1.1 LEF, the script opened the
-  keep-out in all seven obstruction layers.
+  carried yet.
 * The partition's Liberty views are optimistic at its inputs by up to
-  0.174 ns at setup on the functional inputs (``dw_stream``), 0.391 ns on
-  ``rst_n`` and 0.467 ns on ``scan_in[2]`` (``make boundary-compare`` on the
-  release 1.1 build, instance ``u_fold2`` in mode acq), where the flat slack
-  is still +0.886 ns. Use flat timing, or keep that margin, where a path
-  enters a partition.
-* The RTL differs from the interface document in the cases listed
-  under Known deviations there.
+  0.170 ns at setup on the functional inputs (``dw_stream``), 0.385 ns on
+  ``rst_n`` and 0.317 ns on ``scan_in`` (``make boundary-compare`` on the
+  run 15 build, instance ``u_fold2`` in mode acq), where the flat slack is
+  still +1.286 ns. Use flat timing, or keep that margin, where a path enters
+  a partition.

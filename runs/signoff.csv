@@ -10,25 +10,25 @@ fold_part,excepted_endpoints,0
 fold_part,exceptions,4
 fold_part,hold_slack_ns,0.101165
 fold_part,period_ns,7.142
-fold_part,power_mw,20.7333
+fold_part,power_mw,20.4816
 fold_part,setup_slack_ns,0.043779
 fold_part,synth_cells,27832
 fold_part,timed_endpoints,23989
 fold_part,wire_length_um,1.28108e+06
-hawfinch,bench_dwell_gap_cycles,660
+hawfinch,bench_dwell_gap_cycles,661
 hawfinch,bench_fold_events_per_kcycle,500
 hawfinch,bench_track_latency_cycles,39
-hawfinch,cell_area_um2,553940
+hawfinch,cell_area_um2,570743
 hawfinch,core_area_um2,6.09035e+06
 hawfinch,die_area_um2,6.09035e+06
 hawfinch,die_aspect,1.19996
-hawfinch,excepted_endpoints,11959
+hawfinch,excepted_endpoints,12067
 hawfinch,exceptions,75
-hawfinch,hold_slack_ns,0.09488
+hawfinch,hold_slack_ns,0.098162
 hawfinch,max_delays_ns,77.142
 hawfinch,period_ns,7.142
-hawfinch,power_mw,112.258
-hawfinch,setup_slack_ns,0.206664
-hawfinch,synth_cells,22343
-hawfinch,timed_endpoints,57668
-hawfinch,wire_length_um,1.94796e+06
+hawfinch,power_mw,113.261
+hawfinch,setup_slack_ns,0.06636
+hawfinch,synth_cells,22819
+hawfinch,timed_endpoints,58706
+hawfinch,wire_length_um,1.98403e+06

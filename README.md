@@ -8,63 +8,78 @@ two-axis steering word keeps it in an 8x8 pixel window. The always-on top
 `hawfinch` (VDD) contains four copies of the fold partition `fold_part` on the
 switchable rail VDD_ACQ, which is turned off once the terminal tracks.
 
-![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 12)](doc/images/hawfinch_route.png)
+![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 15)](doc/images/hawfinch_route.png)
 
-Release 1.1 is made, with the bridge fix. One `make signoff` on a clean
-clone of `b736cff` (RTL `2ba2d6b`) rebuilt both levels from an empty build
-folder and gave `SIGNOFF PASS` at the partition (31 checks) and at the top
-(32 checks), with `signoff/pending` empty. Every own check of `make signoff`
-passed on that build, each with its twin failing on its bad input: scan,
-the four power sequences, BIST and flat timing within that `make signoff`,
-and the stricter antenna deck, UPF, the `targets-*` checks, the boundary
-comparison and the hand-off in a second sitting on the same build, after the
-first was stopped during the antenna deck. `signoff run --release` then
-passed at both levels on the same databases, and its `record` check found
-every figure equal to runs/signoff.csv. The figures below come from that
-build (runs/release_1_1.rst); they equal those of partition run 11 and top
-run 12, whose records give the detail.
+The design is signed off at the RTL of `bea8e32`, which repairs eleven
+defects at the ports and in the AHB bridge's reset crossings, with the power
+intent of `fc2dc33`. One `make signoff SIGNOFF_FLAGS=--record` at `2c647c3`
+on a new machine with an empty build folder rebuilt both levels
+(runs/hawfinch_15_port_defects.rst): the partition's layout came out equal
+to release 1.1's and gave `SIGNOFF PASS` (30 checks), and the top, laid out
+again in run 15, gave `SIGNOFF PASS` (31 checks) once the four-state runs
+had learnt the bridge's registers without reset (`d279e03`). Every own check
+passes on that build, with its twin failing on its bad input; the four-state
+runs, `bist-netlist` and `upf-check-final` were run again after their fixes.
+The figures below come from that build unless a row says otherwise.
+`signoff run --release` was not run on it, so the last release stays 1.1.
 
-Release 1.0 (`cd6292b`, runs/release_1_0.rst) holds the RTL from before the
-bridge fix. After release 1.1, top run 13 (runs/hawfinch_13_layer_rc.rst)
-traced the top's setup miss at detailed routing to the platform's wire
-capacitance on Metal5. Top run 14 (runs/hawfinch_14_corner_rc.rst) tried
-the flow option `TOP_LAYER_RC = fit` (fitted capacitance at each corner,
-setup repair with a 0.2 ns margin before routing): it started detailed
-routing at -0.152 ns and gave `SIGNOFF PASS` at the top, but the stricter
-antenna deck failed on its GDS, so the option is not the default and the
-release keeps the platform's table.
+Release 1.1 (`b736cff`, runs/release_1_1.rst) and release 1.0 (`cd6292b`,
+runs/release_1_0.rst) hold the RTL from before this repair. Top runs 13 and
+14 (runs/hawfinch_13_layer_rc.rst, runs/hawfinch_14_corner_rc.rst) tried the
+flow option `TOP_LAYER_RC = fit` (fitted capacitance at each corner, setup
+repair with a 0.2 ns margin before routing): it started detailed routing at
+-0.152 ns and gave `SIGNOFF PASS` at the top, but the stricter antenna deck
+failed on its GDS, so the option is not the default.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.207 ns, hold +0.095 ns; flat across both levels in all four modes: setup +0.071 ns, hold +0.095 ns | release 1.1 build (equal to fold_part run 11 and hawfinch run 12); `make flat-timing` in the release 1.1 build, 8 runs |
-| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | release 1.1 build, hawfinch run 12 |
-| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.076 to +0.190 ns of the top's clk_core mean at slow | release 1.1 build (`make targets-clock`) |
-| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 660, 39 | sign-off bench in the release 1.1 build at both levels (`make targets-bench`) |
-| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 4.41 mV (0.37%), VDD 2.90 mV (0.24%), VDD_ACQ 2.57 mV (0.21%); partition VSS 0.548 mV (0.046%), VDD_ACQ 0.453 mV | release 1.1 build (equal to hawfinch run 12 and fold_part run 11) |
-| Power | | 112.26 mW at the top, each partition 20.72 mW | release 1.1 build |
-| Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, release 1.1 build |
-| Size | about 79,000 cells and 13 SRAMs at three hypotheses per partition, 2 to 4 accepted | two hypotheses per partition: partition 27,832 cells, top 22,343 cells, both from synthesis | fold_part run 11, hawfinch run 12 (runs/signoff.csv) |
-| DRC and LVS | clean, no waiver | clean at both levels, and at the release bars | release 1.1 build |
-| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass (four gates at 200.5 to 209.4, within 220) | release 1.1 build, `make antenna` (as in hawfinch run 12) |
-| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` in the release 1.1 build |
-| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` in the release 1.1 build |
-| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` in the release 1.1 build |
-| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level; coverage top 98.4% lines and 97.3% branches, partition 99.6% and 97.1%; mutants at the default seed: top 29 of 30 and control 17 of 20, partition 26 of 30 and 15 of 20; seeds 2 and 3 pass at both levels; at seed 1 the top fails (25 of 30) and the partition passes (27 of 30) | release 1.1 build; runs/mutant_seeds.rst for the seeds |
+| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.066 ns, hold +0.098 ns; flat across both levels in all four modes: setup +0.067 ns, hold +0.098 ns | run 15 build (partition equal to fold_part run 11); `make flat-timing`, 8 runs |
+| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | run 15 build |
+| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.172 to +0.068 ns of the top's clk_core mean at slow | run 15 build (`make targets-clock`) |
+| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 661, 39 | sign-off bench of the run 15 build at both levels (`make targets-bench`) |
+| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 6.03 mV (0.50%), VDD 3.82 mV (0.32%), VDD_ACQ 2.54 mV (0.21%); partition VSS 0.544 mV (0.045%), VDD_ACQ 0.450 mV | run 15 build |
+| Power | | 113.26 mW at the top, each partition 20.48 mW (workload at typ) | run 15 build |
+| Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, run 15 build |
+| Size | about 79,000 cells and 13 SRAMs at three hypotheses per partition, 2 to 4 accepted | two hypotheses per partition: partition 27,832 cells, top 22,819 cells, both from synthesis; 9 SRAMs (two in each partition and the event FIFO) | run 15 build (runs/signoff.csv; SRAMs as counted by `make four-state-turnover`) |
+| DRC and LVS | clean, no waiver | clean at both levels | run 15 build |
+| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass (two gates at 216.4, within 220) | run 15 build, `make antenna` |
+| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` in the run 15 build |
+| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 15 netlists, after `d279e03` |
+| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the run 15 netlists, after `d279e03` |
+| Power intent | switchable domain with isolation | the 332 output clamps declared as the isolation strategy of PD_ACQ and found in the final netlist (324, the 8 of the unread `bist_fail[3:2]` removed) | `make upf-check-final` in the run 15 build |
+| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level, `make bench-bridge` and `make bench-hyp4` (NUM_HYP = 4); coverage top 98.35% lines and 97.23% branches, partition 99.57% and 97.14%; mutants at the default seed: top 28 of 30 and control 18 of 20, partition 26 of 30 and 15 of 20 | run 15 build; runs/mutant_seeds.rst for the seeds of release 1.1 |
 
 ## Status
 
 Closed:
 
+- Top run 15 and the `make signoff` around it
+  (runs/hawfinch_15_port_defects.rst): the RTL repair of `bea8e32`, each
+  change with its failing run in doc/spec.rst (RTL freeze). Leaving
+  tracking no longer cuts or disowns a closed frame's work; a `CTRL` write
+  wins over a same-cycle loss or time-out; a power-up takes no stale
+  power-good; the power-up copy sends a set again after a commit during it;
+  the BIST bank clear is held until answered; an aborted loop step leaves
+  the integrators as they were; `BIST_RESULT` has 16 bank bits; and the
+  bridge never executes an access that ends with ERROR, never returns OKAY
+  with data that the register did not hold, and keeps a transfer that the
+  core side is taking through `hresetn`. An access that the core side has
+  already executed when a core reset asserts ends with OKAY, a read with the
+  value it read, or with ERROR. Both sign-offs pass on that build, and so
+  does every own check.
+- The UPF declares the partitions' output clamps as an isolation strategy
+  that names the existing cells (`fc2dc33`), and `make upf-check` and
+  `upf-check-final` check them against the netlists.
 - Release 1.1 from a clean checkout of `b736cff` (runs/release_1_1.rst):
   `make signoff` gives `SIGNOFF PASS` at both levels, and `signoff run
   --release` passes at both levels on the same databases, with the bridge
   fix in the RTL. Every own check of `make signoff` passes on that build,
   the last ones (antenna deck to hand-off) in a second sitting.
-- Top run 12 (runs/hawfinch_12_bridge.rst): the bridge fix of `2ba2d6b`.
-  A core access in flight during a core reset of any length now ends with
-  ERROR and never executes. The top's sign-off passes on the rebuilt top. The
+- Top run 12 (runs/hawfinch_12_bridge.rst): the bridge fix of `2ba2d6b`,
+  for a write waiting on the core side during a short core reset. The top's
+  sign-off passes on the rebuilt top. The
   second repair round of the flow now reroutes the nets it cuts with a full
   global route, because stale routes stopped it (RSZ-0074). The own checks
   listed in that record pass on the run 12 netlists.
@@ -100,8 +115,17 @@ Open:
   but its proof does not finish. The others show only as power, idle macro
   pins, write-through reads, or one cycle of BIST timing, which the
   interface document does not specify.
+- Two top mutants at the default seed survive in the new logic of run 15:
+  `frame_step` never cleared (`rtl/hawfinch.sv`), and the dwell
+  sequencer's answer to the BIST bank clear in its IDLE state removed
+  (`rtl/dwell_seq.sv`). The draw still passes (28 of 30, control 18 of
+  20), but each needs a bench check.
+- The UPF check accepts buffers and delay cells between a partition pin and
+  its clamp. In run 15 the hold repair put 76 delay cells there, on VDD,
+  whose inputs float while VDD_ACQ is off, as each clamp's own input does.
+  Keeping the repair off those nets needs a new layout run.
 - After detailed routing and before repair, the default top flow starts
-  0.59 ns short (release 1.1 build, as in run 12), beyond the 0.2 ns that
+  0.82 ns short (run 15; 0.59 ns in release 1.1), beyond the 0.2 ns that
   the closure plan aims for, and two repair rounds close it. The cause is
   the platform's wire table, which gives Metal5 less than half of its
   extracted capacitance (run 13, `make hawfinch-layer-rc-fit`). With the
@@ -113,17 +137,16 @@ Open:
   `scan_in[1]` inside partitions 1 and 3, and an address input inside the
   FIFO SRAM. Until those nets have diodes that the deck counts, the option
   is not the default.
-- The RTL differs from the interface document in the cases listed
-  under Known deviations in doc/interface.rst.
-- Partition views are optimistic at the partition's inputs by up to 0.174 ns
-  at setup on functional inputs, 0.391 ns on `rst_n` and 0.467 ns on
-  `scan_in[2]`, because derates do not reach inside a Liberty view (`make
-  boundary-compare` on the release 1.1 build); the flat slacks are positive
-  (+0.886 ns on `scan_in[2]`).
+- Partition views are optimistic at the partition's inputs by up to 0.170 ns
+  at setup on functional inputs, 0.385 ns on `rst_n` and 0.317 ns on
+  `scan_in`, because derates do not reach inside a Liberty view (`make
+  boundary-compare` on the run 15 build); the flat slacks are positive
+  (+1.286 ns at the worst input).
 - The LEF of release 1.1 blocks the south-east keep-out, which is reserved
-  for the VDD_ACQ supply clamp. The top's views now open it
-  (`scripts/lef_keepout.py` in `make hawfinch-views`, with its twin `make
-  lef-keepout-fails`); no release has carried that yet.
+  for the VDD_ACQ supply clamp. The top's views open it since
+  `scripts/lef_keepout.py` (run 15 build: 7 obstruction rectangles opened);
+  no release has carried that yet.
+- `signoff run --release` has not run on the run 15 build.
 - The four-state runs model power-off as unknown state and outputs, with no
   supply simulation.
 
