@@ -956,6 +956,11 @@ module hawfinch_tb;
     logic [31:0] enable;
     ahb_read(A_IRQ, irq);
     if ((irq & done_bit) == 0) fail($sformatf("%s: IRQ %02x lacks %02x", what, irq, done_bit));
+
+    // A turnover must not set FRAME_DONE. The bench clears IRQ after every
+    // frame it checks, so the bit here would come from the turnover.
+    if (done_bit == IRQ_DWELL && (irq & IRQ_FRAME) != 0)
+      fail($sformatf("%s: IRQ %02x has FRAME_DONE after a dwell turnover", what, irq));
     ahb_read(A_IRQ_EN, enable);
     if (stat_irq !== ((irq & enable) != 0)) fail($sformatf("%s: stat_irq %0d with IRQ %02x", what, stat_irq, irq));
     ahb_write(A_IRQ, 32'h0);
@@ -2847,16 +2852,17 @@ module hawfinch_tb;
   // Power-good is lost while BIST runs, and a power-up starts shortly before
   // the 16384-cycle partition time-out, so that its copy and clear pass run
   // when the time-out comes. BIST must still end with DONE, reporting every
-  // partition as not run and no bank as failed.
+  // partition as not run and no bank as failed. The loss is then repeated
+  // with the partitions left off, and BIST must end at the time-out with the
+  // bank clear left to the next power-up.
   localparam int BIST_LOSS_AFTER = 60;
   localparam int BIST_POWER_LEAD = 330;
+  localparam int BIST_OFF_MARGIN = 600;
+  localparam logic [31:0] ALL_NOT_RUN = 32'h00F0_0000;
 
-  task automatic run_bist_power();
-    longint start;
-    logic [31:0] data;
-    logic [31:0] result;
-    ahb_write(A_IRQ_EN, IRQ_BIST | IRQ_PWR);
-    start_acq(MODE_ACQ, "first power-up");
+  // start BIST with the partitions on and drop power-good soon after
+  task automatic bist_lose_power(input string what, output longint start);
+    start_acq(MODE_ACQ, what);
     bist_start("with the partitions on");
     start = core_cycle;
     wait_core(BIST_LOSS_AFTER);
@@ -2866,6 +2872,14 @@ module hawfinch_tb;
     wait_req(1'b0, 16, "power-good loss during BIST");
     status_pwr_err = 1'b1;
     expect_masked(A_BIST, B_BUSY, 32'hF, "BIST after the power-good loss");
+  endtask
+
+  task automatic run_bist_power();
+    longint start;
+    logic [31:0] data;
+    logic [31:0] result;
+    ahb_write(A_IRQ_EN, IRQ_BIST | IRQ_PWR);
+    bist_lose_power("first power-up", start);
 
     // power up so that the copy and clear pass meet the time-out
     wait_core(int'(start + BIST_LIMIT - BIST_POWER_LEAD - core_cycle));
@@ -2887,6 +2901,30 @@ module hawfinch_tb;
     check_irq_done(IRQ_BIST, "BIST with power-good lost");
     ahb_write(A_CTRL, 32'h0);
     check_power_down("bist_power end");
+
+    // lose power-good again and leave the partitions off
+    wait (pwr_acq_good === 1'b0);
+    bist_lose_power("second power-up", start);
+    do begin
+      wait_core(100);
+      ahb_read(A_BIST, data);
+      if (core_cycle - start > BIST_LIMIT + BIST_OFF_MARGIN)
+        fail($sformatf("BIST reads %01x %0d cycles after START, with power-good lost during it and no power-up",
+                       data[3:0], core_cycle - start));
+    end while (data[2] == 1'b0);
+    note($sformatf("BIST done %0d cycles after START with the partitions off", core_cycle - start));
+    if (core_cycle - start < BIST_LIMIT)
+      fail($sformatf("BIST done %0d cycles after START, before the partition time-out", core_cycle - start));
+    if (data[3:0] !== B_DONE[3:0]) fail($sformatf("BIST reads %01x at its end with the partitions off", data[3:0]));
+    expect_reg(A_BIST_RESULT, ALL_NOT_RUN, "BIST_RESULT with the partitions off");
+    check_status(32'h0, "BIST done with the partitions off");
+    check_irq_done(IRQ_BIST, "BIST with the partitions off");
+
+    // the next power-up takes its copy and clear pass as usual
+    board_answer = 1'b1;
+    start_acq(MODE_ACQ, "power-up after BIST with the partitions off");
+    ahb_write(A_CTRL, 32'h0);
+    check_power_down("bist_power end with the partitions off");
   endtask
 
   // ---------------------------------------------------------------------
