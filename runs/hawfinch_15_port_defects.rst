@@ -125,11 +125,19 @@ The partition's sign-off in ``make signoff`` gave ``SIGNOFF PASS fold_part:
      - clean, no waiver
      - clean, no waiver
 
-Two of the four surviving top mutants lie in the new logic: ``frame_step``
+Two of the four surviving top mutants lay in the new logic: ``frame_step``
 never cleared (``rtl/hawfinch.sv``), and the answer to the BIST bank clear
 in the dwell sequencer's IDLE state removed (``rtl/dwell_seq.sv``). The
-other two (a read enable of a bank in ``bank_ctl`` and ``part_dw_end`` never
-reset in ``fold_if``) are in logic that this change did not touch.
+bench of ``d68b58a`` catches both (``IRQ 03 has FRAME_DONE after a dwell
+turnover`` in the power and frame_cut runs; ``BIST reads 2 17096 cycles
+after START, with power-good lost during it and no power-up``). With that
+bench the top's sign-off ran a third time on the same databases, 02:13 to
+02:48: ``SIGNOFF PASS hawfinch: 31 passed``, mutants 29 of 30 and control
+19 of 20, coverage 98.52% of lines and 97.37% of branches, every recorded
+figure unchanged; ``make targets-bench`` and its twin pass on its bench
+logs. The other two survivors (a read enable of a bank in ``bank_ctl`` and
+``part_dw_end`` never reset in ``fold_if``) are in logic that this change
+did not touch.
 
 Own checks
 ----------

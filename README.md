@@ -49,7 +49,7 @@ failed on its GDS, so the option is not the default.
 | Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 15 netlists, after `d279e03` |
 | Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the run 15 netlists, after `d279e03` |
 | Power intent | switchable domain with isolation | the 332 output clamps declared as the isolation strategy of PD_ACQ and found in the final netlist (324, the 8 of the unread `bist_fail[3:2]` removed) | `make upf-check-final` in the run 15 build |
-| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level, `make bench-bridge` and `make bench-hyp4` (NUM_HYP = 4); coverage top 98.35% lines and 97.23% branches, partition 99.57% and 97.14%; mutants at the default seed: top 28 of 30 and control 18 of 20, partition 26 of 30 and 15 of 20 | run 15 build; runs/mutant_seeds.rst for the seeds of release 1.1 |
+| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level, `make bench-bridge` and `make bench-hyp4` (NUM_HYP = 4); coverage top 98.52% lines and 97.37% branches, partition 99.57% and 97.14%; mutants at the default seed: top 29 of 30 and control 19 of 20, partition 26 of 30 and 15 of 20 | run 15 build, top sign-off with the bench of `d68b58a`; runs/mutant_seeds.rst for the seeds of release 1.1 |
 
 ## Status
 
@@ -68,7 +68,9 @@ Closed:
   core side is taking through `hresetn`. An access that the core side has
   already executed when a core reset asserts ends with OKAY, a read with the
   value it read, or with ERROR. Both sign-offs pass on that build, and so
-  does every own check.
+  does every own check. The two top mutants that first survived in the new
+  logic are caught by the bench of `d68b58a`, with which the top's sign-off
+  passed again on the same databases (29 of 30, control 19 of 20).
 - The UPF declares the partitions' output clamps as an isolation strategy
   that names the existing cells (`fc2dc33`), and `make upf-check` and
   `upf-check-final` check them against the netlists.
@@ -115,11 +117,6 @@ Open:
   but its proof does not finish. The others show only as power, idle macro
   pins, write-through reads, or one cycle of BIST timing, which the
   interface document does not specify.
-- Two top mutants at the default seed survive in the new logic of run 15:
-  `frame_step` never cleared (`rtl/hawfinch.sv`), and the dwell
-  sequencer's answer to the BIST bank clear in its IDLE state removed
-  (`rtl/dwell_seq.sv`). The draw still passes (28 of 30, control 18 of
-  20), but each needs a bench check.
 - The UPF check accepts buffers and delay cells between a partition pin and
   its clamp. In run 15 the hold repair put 76 delay cells there, on VDD,
   whose inputs float while VDD_ACQ is off, as each clamp's own input does.
