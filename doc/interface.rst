@@ -425,7 +425,8 @@ two-cycle ERROR response and changes nothing. Reserved bits read 0. Writes to
 read-only registers are ignored with OKAY. ``ID`` lives in the ``hclk``
 domain and answers with no wait state. Every other register lives in the core
 domain and is reached through the bridge, which adds wait states (at most 16
-``hclk`` cycles). When an AHB write and the core logic change one register in
+``hclk`` cycles, and at most 17 for an access in the first cycle after
+``hresetn`` alone). When an AHB write and the core logic change one register in
 the same core cycle, the AHB write wins. Write-only registers read 0.
 
 .. list-table::

@@ -544,8 +544,7 @@ Changes since the freeze:
   down state before the bus side had seen the reset and dropped its request,
   and the core side then executed that request. The core side now also
   waits for the bus side's view of its reset, which returns through a
-  ``sync_2ff``. The ERROR window after a reset of both sides grows to 6
-  ``hclk`` cycles, as the interface document states.
+  ``sync_2ff``.
 * ``trk_count`` and ``hawfinch``. Reason: failing bench runs
   ``track_leave`` and ``track_leave_late``. When tracking ended within ten
   cycles after ``stat_frame``, the row hand-over of the closed frame was

@@ -106,8 +106,8 @@ Closed:
   measure (`make targets-*`), the boundary comparison of the partition's
   views and the hand-off with its manifest (`make handoff`). Each has a twin
   that must fail.
-- **RTL freeze** is declared at commit `8047d92`. One change since then, in
-  `ahb_bridge` (`2ba2d6b`), has its reason in doc/spec.rst (RTL freeze).
+- **RTL freeze** is declared at commit `8047d92`. Each change since then has
+  its reason in doc/spec.rst (RTL freeze).
 
 Open:
 
