@@ -129,16 +129,15 @@ clamp changes.
 netlists, and ``make upf-check-final`` against the final databases. Every
 domain element, scope, supply and signal name must resolve. Every domain that
 can be off must have an isolation strategy for its outputs. Each named clamp
-must be an AND2 cell of the kit whose one input is a partition output and
-whose other input is ``clamp_n``, through buffers and delay cells only.
-Every output pin of a partition must reach the top through a named clamp
-alone, past buffers, delay cells and antenna diodes. The hold repair of the
-top places delay cells between a partition pin and its clamp (76 of them in
-top run 15), and like the clamp's own input these see a floating input while
-VDD_ACQ is off. The floorplan
-removes the clamps of the unread ``bist_fail[3:2]`` as dead logic, and the
-check accepts those eight missing cells because their pins then drive
-nothing.
+must be an AND2 cell of the kit whose one input sits on a partition output's
+own net and whose other input is ``clamp_n``, through buffers only. In the
+top, a partition output's net carries only its clamp's data input, besides
+antenna diodes, which draw no current, so that no always-on cell but a clamp
+is driven from the switched domain. The top flow keeps every repair step off
+these nets (they are marked don't-touch when the clamps are placed), and hold
+is mended behind the clamp. The floorplan removes the clamps of the unread
+``bist_fail[3:2]`` as dead logic, and the check accepts those eight missing
+cells because their pins then drive nothing.
 
 IR drop
 ~~~~~~~

@@ -71,4 +71,12 @@ upf-check-fails: $(UPF_FOLD_PART_ODB) $(UPF_HAWFINCH_ODB)
 	@echo "upf-check-fails: isolation list of tests/cases/upf_bad_clamp.upf against the RTL, the check must fail"
 	@if python3 scripts/upf_isolation.py --check tests/cases/upf_bad_clamp.upf; then \
 	  echo "upf-check-fails: FAIL, the edited isolation list matched the RTL"; exit 1; fi
-	@echo "upf-check-fails: PASS, the reads failed on $(UPF_BAD_NAMES), VDD_AQC, the unisolated PD_ACQ and each bad clamp"
+	@echo "upf-check-fails: tests/cases/upf_hold_cell.tcl against $(UPF_HAWFINCH_ODB), the read must fail on its delay cell alone"
+	@export UPF_ODB_EDIT=tests/cases/upf_hold_cell.tcl; $(call UPF_READ,upf/hawfinch.upf,$(UPF_HAWFINCH_ODB),hold_cell); \
+	if [ $$status -eq 0 ]; then echo "upf-check-fails: FAIL, the delay cell before a clamp passed"; exit 1; fi; \
+	grep -q "^upf_read: MISS .* names g_part\[0\]/u_clamp/g_bit\[27\]/u_and, whose input A comes from upf_case_hold/X" \
+	  $(UPF_WORK)/hold_cell.log && grep -q "^upf_read: MISS .* of PD_ACQ reaches upf_case_hold/A without a named isolation cell" \
+	  $(UPF_WORK)/hold_cell.log || { echo "upf-check-fails: FAIL, the delay cell before a clamp was not reported"; exit 1; }; \
+	test $$(grep -c "^upf_read: MISS" $(UPF_WORK)/hold_cell.log) = 2 && ! grep -q "^upf_read: MISS .*upf_case_diode" \
+	  $(UPF_WORK)/hold_cell.log || { echo "upf-check-fails: FAIL, the read reported more than the delay cell"; exit 1; }
+	@echo "upf-check-fails: PASS, the reads failed on $(UPF_BAD_NAMES), VDD_AQC, the unisolated PD_ACQ, each bad clamp and the delay cell"

@@ -10,6 +10,10 @@ if {[info exists ::env(UPF_NETLIST)]} {
 puts "upf_read: reading $upf_file against $odb_file"
 read_db $odb_file
 set block [ord::get_db_block]
+# A bad case may edit the database before the read (tests/cases/upf_hold_cell.tcl)
+if {[info exists ::env(UPF_ODB_EDIT)]} {
+  source $::env(UPF_ODB_EDIT)
+}
 set misses 0
 set unchecked 0
 set counts [dict create]
@@ -401,10 +405,9 @@ proc driver_of {net} {
   return ""
 }
 
-# Buffers and the hold repair's delay cells pass a signal on unchanged
+# Buffers pass the isolation signal on unchanged
 proc is_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
 # Antenna diodes hang on a net without being a load of it
@@ -435,39 +438,19 @@ proc source_name {net} {
   return "no driver"
 }
 
-# Give the loads of a net past any buffers, each as instance and pin, or a block pin
-proc loads_past_buffers {net} {
+# Give the loads of a net, each as instance and pin, or a block pin. Antenna diodes are no loads.
+# A domain's output is not traced past a buffer or delay cell: an always-on cell there would be
+# driven from the switched domain, so the named cell must be its first load.
+proc net_loads {net} {
   set loads {}
-  set todo [list $net]
-  set seen {}
-  while {[llength $todo]} {
-    set net [lindex $todo 0]
-    set todo [lrange $todo 1 end]
-    if {[dict exists $seen [$net getName]]} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [is_diode [$iterm getInst]]} {
       continue
     }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_diode $inst]} {
-        continue
-      }
-      if {[is_buffer $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend todo [$output getNet]
-          }
-        }
-      } else {
-        lappend loads [list [$inst getName] [[$iterm getMTerm] getName]]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      lappend loads [list {} [$bterm getName]]
-    }
+    lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads [list {} [$bterm getName]]
   }
   return $loads
 }
@@ -553,9 +536,10 @@ proc check_cells {name domain entries signal_net options} {
       continue
     }
     set data [lindex $data 0]
+    # The data input must sit on the domain output's own net
     set source ""
-    if {[$data getNet] ne "NULL"} {
-      set net [lindex [nets_back [$data getNet]] end]
+    set net [$data getNet]
+    if {$net ne "NULL"} {
       set source [driver_of $net]
     }
     if {$source eq "" || ![dict exists $elements [[$source getInst] getName]]} {
@@ -588,7 +572,7 @@ proc check_outputs {domain} {
       }
       set loads {}
       if {[$iterm getNet] ne "NULL"} {
-        set loads [loads_past_buffers [$iterm getNet]]
+        set loads [net_loads [$iterm getNet]]
       }
       if {![llength $loads]} {
         lappend idle [pin_name $iterm]

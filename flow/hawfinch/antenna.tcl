@@ -3,6 +3,7 @@
 # The partition's abstract carries no antenna areas, so the router's antenna check can't see
 # the gates behind its inputs or judge nets that it drives. Put a diode beside every partition
 # input, and beside every gate that a partition output drives, before global routing.
+source $::env(BLOCK_DIR)/kept_nets.tcl
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set ::diodes_added 0
@@ -12,7 +13,7 @@ proc add_diode {net x y} {
   set inst [odb::dbInst_create [ord::get_db_block] $master "boundary_diode_$::diodes_added"]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
+  ::with_kept_nets_open {[$inst findITerm A] connect $net}
   incr ::diodes_added
 }
 

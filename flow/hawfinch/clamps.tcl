@@ -61,3 +61,31 @@ foreach part [$block getInsts] {
   }
 }
 puts "Clamps: $placed clamps and holds placed at their partition pins"
+
+# Keep every repair step off the nets from the partitions' outputs. Such a net floats while
+# VDD_ACQ is off, and the UPF names its clamp as the isolation cell, so the clamp's data input
+# (and antenna diodes, which draw no current) must be its only loads: a buffer or delay cell there
+# would be an always-on cell driven from the switched domain. The flag is kept in the database,
+# so the tree's repair, global routing's repair and the repair rounds after routing all leave
+# these nets alone and mend hold behind the clamp.
+set kept 0
+foreach part [$block getInsts] {
+  if {[[$part getMaster] getName] ne "fold_part"} {
+    continue
+  }
+  foreach iterm [$part getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![string match *u_and [[$load getInst] getName]]} {
+        error "Clamps: partition output [$part getName]/[[$iterm getMTerm] getName] drives\
+          [[$load getInst] getName], which is not a clamp"
+      }
+    }
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Clamps: $kept partition output nets kept from repair"

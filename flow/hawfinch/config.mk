@@ -131,6 +131,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # limit is 100. The flow's reroute after power recovery stops on any overflow, so
 # -allow_congestion can't help.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+# The router's antenna repair may put diodes on the partition output nets (kept_nets.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/kept_nets.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

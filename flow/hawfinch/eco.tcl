@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source $::env(BLOCK_DIR)/kept_nets.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set ::macro_pin_buffers 0
@@ -61,12 +62,24 @@ if {[dict size $over] == 0 && $setup_wns >= 0 && $hold_wns >= 0} {
 # limits get wide margins here.
 remove_fillers
 global_route -start_incremental
+# The partition output nets stay untouched throughout (flow/hawfinch/clamps.tcl).
+set kept {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept [$net getName]
+    dict unset over [$net getName]
+  }
+}
+puts "Repair: [llength $kept] nets kept from repair"
 if {[dict size $over] > 0} {
   set_dont_touch [get_nets *]
   unset_dont_touch [dict values $over]
   estimate_parasitics -global_routing
   repair_design -slew_margin 60 -cap_margin 60 -match_cell_footprint -verbose
   unset_dont_touch [get_nets *]
+  foreach name $kept {
+    [$block findNet $name] setDoNotTouch 1
+  }
   read_routed_parasitics
 }
 
@@ -134,6 +147,10 @@ foreach miss $misses {
     set cell sg13g2_buf_1
   } else {
     puts "Repair: hold at $name left, setup slack $setup_slack ns"
+    continue
+  }
+  if {[[[sta::sta_to_db_pin $pin] getNet] isDoNotTouch]} {
+    puts "Repair: hold at $name left, its net is kept from repair"
     continue
   }
   set xy [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]

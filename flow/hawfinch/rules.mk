@@ -101,7 +101,7 @@ $(HAWFINCH_RESULTS)/4_cts.odb: $(HAWFINCH_RESULTS)/3_place.odb $(call HAWFINCH_C
 
 # Global route, with diodes at the partition boundary and antenna repair
 $(HAWFINCH_RESULTS)/5_1_grt.odb: $(HAWFINCH_RESULTS)/4_cts.odb $(call HAWFINCH_CONFIG,Routing) \
-    flow/hawfinch/global_route.tcl flow/hawfinch/antenna.tcl
+    flow/hawfinch/global_route.tcl flow/hawfinch/antenna.tcl flow/hawfinch/kept_nets.tcl
 	$(HAWFINCH_FLOW) do-5_1_grt
 	$(call HAWFINCH_SDC_CHECK,5_1_grt.sdc)
 
@@ -111,7 +111,8 @@ $(HAWFINCH_RESULTS)/5_2_route.odb: $(HAWFINCH_RESULTS)/5_1_grt.odb
 
 # Fill cells, then up to two rounds of repair on extracted parasitics, each routing the changed
 # nets again
-$(HAWFINCH_RESULTS)/5_route.odb: $(HAWFINCH_RESULTS)/5_2_route.odb flow/lib/extract.tcl flow/hawfinch/eco.tcl
+$(HAWFINCH_RESULTS)/5_route.odb: $(HAWFINCH_RESULTS)/5_2_route.odb flow/lib/extract.tcl flow/hawfinch/eco.tcl \
+    flow/hawfinch/kept_nets.tcl
 	$(HAWFINCH_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(foreach round,1 2,$(HAWFINCH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_extract_$(round) SESSION_ODB=5_route.odb && \
