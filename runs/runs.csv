@@ -28,3 +28,4 @@ hawfinch_13,hawfinch,route,-0.372,,-0.026,,,,"experiment: wire capacitance fitte
 hawfinch_14,hawfinch,route,0.135,0.000,0.078,0,0,560042,"option TOP_LAYER_RC = fit: wire capacitance fitted at each corner and setup repair to +0.2 ns before routing; -0.152 / +0.040 ns after detailed routing before repair, one repair round; full sign-off SIGNOFF PASS, 31 checks; the stricter antenna deck fails (six gates at 237 to 253), so not the default; partition of the release 1.1 build"
 fold_part_12,fold_part,route,0.044,0.000,0.101,0,0,437370,"rebuilt with make signoff on a new machine, RTL unchanged; figures equal to run 11 but power 20.48 mW (new bench grouping); full sign-off SIGNOFF PASS, 30 checks with record written"
 hawfinch_15,hawfinch,route,0.066,0.000,0.098,0,0,570743,"repair of the defects at the ports (trk_count, hawfinch, pwr_ctl, dwell_seq, loop_ctl, ahb_regs, ahb_bridge) laid out in a new run; -0.821 / -0.018 ns after detailed routing before repair, two repair rounds; full sign-off SIGNOFF PASS, 31 checks with record written, after the four-state fix"
+hawfinch_16,hawfinch,route,0.257,0.000,0.098,0,0,570544,"repair kept off the nets from partition outputs to their clamps (don't-touch from the floorplan, diodes allowed); -0.770 / -0.012 ns after detailed routing before repair, two repair rounds; full sign-off SIGNOFF PASS, 31 checks with record written; partition of the release 1.1 build"
