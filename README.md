@@ -168,7 +168,7 @@ constraint, macro, supply and floorplan checks (and a known bad floorplan that
 must fail), the partition's views from its placed database, and
 `signoff run --early` on the partition's placed database and on the top's
 synthesized netlist, the UPF read of both levels, and the twins that must
-fail on bad inputs: UPF names, flat timing with partial parasitics, the
+fail on bad inputs: UPF names, clamps and a delay cell before a clamp, flat timing with partial parasitics, the
 hand-off manifest, the SDC exceptions and the top LEF's keep-out step.
 
 Other targets:
