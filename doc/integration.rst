@@ -267,7 +267,9 @@ The power board must meet these rules:
 A fall of ``pwr_acq_good`` while the partitions are powered, from the
 sequencer's first sight of power-good until ``pwr_acq_req`` falls, is a loss
 of power. A fall at the pin within the last three cycles before
-``pwr_acq_req`` falls may or may not count as a loss. At most three cycles
+``pwr_acq_req`` falls may or may not count as a loss. So may a fall at the
+pin before the sequencer's first sight of power-good. If it does not count,
+the sequencer goes on waiting for power-good. At most three cycles
 (21.4 ns) after the fall at the pin, the top closes the clamps, asserts
 ``rst_n``, stops the partition clock and lowers
 ``pwr_acq_req`` and ``stat_acq_on``, all in the same cycle. A dwell or
