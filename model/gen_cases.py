@@ -948,6 +948,11 @@ def gen_hypotheses(num_hyp):
         if index + 1 < len(EDGE_PERIODS):
             writes = commit_hyp0(case, segment, EDGE_PERIODS[index + 1])
         tag = tie_dwell(case, block, segment, tag, gap, writes)
+
+    # a slot sum of lane 0 past 1,024 from one word, at an odd place in address order
+    segment += 1
+    case.write(segment, REG["DWELL_LEN"], LANE_DWELL_LEN)
+    tag = carry_dwell(case, block, segment, tag, writes=1)
     case.save()
 
 
@@ -981,6 +986,41 @@ def tie_dwell(case, block, segment, tag, gap, writes):
     result = dwell_segment(case, block, segment, scheduled)
     assert result.best == 0 and result.peaks[0] == TIE_BURST, (result.best, result.peaks)
     return (tag + gap + 5_000) % TIME_MOD
+
+
+# Bits 10, 8, 5, 3 and 0 set: a count past 1,024 that is neither a power of two nor all ones
+CARRY_BURST = 1321
+
+
+def carry_dwell(case, block, segment, tag, writes):
+    """A reference event, then a burst of CARRY_BURST that hypothesis 0 takes in a lane-0 slot.
+
+    The burst's pixel is the 30th of the window in address order (row 3,
+    column 5), so that the search adds it to the slot sum after an odd number
+    of words. Every hypothesis takes the burst in one slot, and hypothesis 0
+    wins the tie, so the report gives that slot sum and the stream its count.
+    """
+    first = event_word(block.win_y + 5, block.win_x + 1, tag)
+    budget = send_budget_ro(LANE_DWELL_LEN, DWELL_START_NS + writes * WRITE_NS)
+    if 2 * (CARRY_BURST + 1) >= budget:
+        raise ValueError("carry dwell too long")
+    t = tag + 1000
+    for _ in range(64):
+        trial = copy.deepcopy(block)
+        trial.fold(first)
+        t = tag_in_slot(trial, 0, t, 4)
+        burst = event_word(block.win_y + 3, block.win_x + 5, t)
+        for _ in range(CARRY_BURST):
+            trial.fold(burst)
+        result = trial.dwell_end()
+        if result.best == 0 and result.slots[0] == 4 and result.peaks[0] == CARRY_BURST:
+            break
+        t += 1000
+    else:
+        raise ValueError("no tag gives hypothesis 0 the carry burst alone")
+    result = dwell_segment(case, block, segment, [(1, first, 1), (1, burst, CARRY_BURST)])
+    assert result.best == 0 and result.peaks[0] == CARRY_BURST, (result.best, result.peaks)
+    return (t + 5_000) % TIME_MOD
 
 
 def lane_dwell(rng, case, block, segment, hyp, tag, burst, beacon, length, writes=0):
