@@ -237,3 +237,77 @@ pattern index), a bit of a slot multiplier's partial sum and
 ``slot_pipe.sv:83``, and in control ``search.sv:318``, ``part_bist.sv:133``
 and ``part_in.sv:150``. They were listed from the tool's notes and not
 analysed further in this run.
+
+Default draw after the carry dwell
+----------------------------------
+
+Commit ``0a1a786`` adds a last dwell to the hypotheses run. Hypothesis 0
+takes a burst of 1,321 events (bits 10, 8, 5, 3 and 0 set) on window pixel
+29 in its slot 4, a lane-0 slot, and wins the tie, so ``RESULT_PEAK`` gives
+that slot sum. The search adds pixel 29 after an odd number of words, so a
+wrong bit 10 in lane 0's adder no longer cancels out over the dwell. It was
+written against the partition's survivor ``search.sv:194`` (bit 10 of lane
+0's low sum inverted), which the run 16 sign-off left.
+
+The mutant's own run, ``+test=hypotheses +signoff_mutant=28`` on the
+sign-off's mutant bench of the run 16 build, fails with ``segment 35:
+register 038 reads 00000d29, expected 00000529``. The unmutated benches of
+both levels pass the run. Then ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 3`` on ``0a1a786`` at both levels, at
+the default seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All (of 30)
+     - Control (of 20)
+     - Coverage (lines, branches)
+   * - hawfinch
+     - 29 caught, 1 survived, 5 equivalent (96.7%)
+     - 19 caught, 1 survived, 1 set aside (95%)
+     - 98.51%, 97.37%
+   * - fold_part
+     - 27 caught, 3 survived, 2 equivalent (90%)
+     - 15 caught, 5 survived, 5 equivalent (75%)
+     - 99.57%, 97.14%
+
+The bench took 19.3 s of RTL simulation at the top (all twelve runs) and
+15.4 s at the partition.
+
+The survivors. Each reason comes from reading the RTL; no run or proof
+shows it, and the tool's proof did not decide any of them:
+
+* Top, ``bank_ctl.sv:119``, ``mem_enable & read_enable`` stuck at 1 in a
+  bank's ``read_done``. ``read_done`` then also rises after cycles with no
+  read, and ``read_data`` of that hypothesis loads the SRAM output then too.
+  Every use of ``read_data`` (the ring's accumulate, the stream's count and
+  the BIST compare) comes in the cycle after a real read, whose load is the
+  same with and without the mutant, so no output changes.
+* Top, ``fold_if.sv:211``, ``part_dw_end`` never reset (control draw). The
+  register differs only from a reset's assertion to the next ``clk_core``
+  edge, when it loads ``cmd_end``, which the reset holds at 0. The same reset
+  clears ``clamp_open`` and ``part_rst_n_reg`` at once (in test mode
+  ``part_rst_n`` is the core reset itself), so the partitions see the bit
+  only through a closed hold clamp and while in reset.
+* Partition, ``slot_pipe.sv:77``, ``have_prev`` never reset. After each
+  power-up the top writes every period into the partition before
+  ``stat_acq_on`` rises, and a period write restarts that hypothesis's
+  tracker, which clears ``have_prev``. Events reach a partition only while
+  ``stat_dwell`` is high, and no dwell opens before ``stat_acq_on``.
+* Partition, ``part_bist.sv:102``, ``start`` inverted in the ``element``
+  logic. ``element`` is then cleared in every idle cycle without a start, and
+  keeps that 0 when the start comes. It differs only if a start arrives in
+  the first idle cycle after a test, and the top sends a new start only
+  after a new write of ``BIST.START``.
+* Partition, ``slot_mult.sv:107``, a sum bit of the quotient multiplier's
+  partial-sum tree. It is value-dependent, like the seed-1 multiplier bits
+  above, and no value case for it was made.
+* Partition, ``part_bist.sv:71``, ``has_read`` stuck at 0 (control draw).
+  The March test then only writes, and fault-free SRAM models pass without
+  a compare. The bench's lower bound of 10N cycles on BIST is still met,
+  because the FIFO SRAM's own March takes that long.
+* Partition, control draw: ``part_bist.sv:208`` (``bist_done`` not cleared
+  at a start), ``part_bist.sv:172`` (the lane update's enable stuck at 1) and
+  ``part_bist.sv:110`` (two mutants of the March step). They were listed
+  from the tool's notes and not analysed further.

@@ -51,7 +51,7 @@ failed on its GDS, so the option is not the default.
 | Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 16 netlists |
 | Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the run 16 netlists |
 | Power intent | switchable domain with isolation | the 332 output clamps declared as the isolation strategy of PD_ACQ and found in the final netlist (324, the 8 of the unread `bist_fail[3:2]` removed), each alone on its partition output's net but for an antenna diode | `make upf-check-final` in the run 16 build |
-| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level, `make bench-bridge` and `make bench-hyp4` (NUM_HYP = 4); coverage top 98.52% lines and 97.37% branches, partition 99.57% and 97.14%; mutants at the default seed: top 29 of 30 and control 19 of 20, partition 26 of 30 and 15 of 20 | run 16 build; runs/mutant_seeds.rst for the seeds of release 1.1 |
+| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level, `make bench-bridge` and `make bench-hyp4` (NUM_HYP = 4); coverage top 98.52% lines and 97.37% branches, partition 99.57% and 97.14%; mutants at the default seed: top 29 of 30 and control 19 of 20, partition 27 of 30 and 15 of 20 | run 16 build, mutants and coverage on the bench of `0a1a786` (`signoff run --only lock,design,bench,coverage,mutants`, runs/mutant_seeds.rst, which also holds the seeds of release 1.1) |
 
 ## Status
 
@@ -121,6 +121,12 @@ Closed:
 
 Open:
 
+- Survivors of the default draw: one in each draw at the top and eight at
+  the partition (runs/mutant_seeds.rst, Default draw after the carry dwell).
+  From reading, the two at the top and two at the partition change no
+  output; the tool's proof decides none of them. The partition's BIST
+  survivors need a faulty SRAM, which the bench cannot plant, and four of
+  them were not analysed further.
 - Mutant draw at seed 1 stays below the bar at the top, with 25 of 30 against
   26. The partition passes it with 27 of 30. The five top survivors are
   explained in runs/mutant_seeds.rst. One of them is equivalent by reading,
