@@ -9,9 +9,9 @@ edge. The top runs on the always-on supply VDD, and the partitions run on
 VDD_ACQ, which the chip switches off once the terminal tracks. Both supplies
 are 1.2 V on the common ground VSS.
 
-Both levels pass sign-off in release 1.1, and again at the RTL of
-``bea8e32`` with the top laid out in top run 16, which is not a release
-yet. Each figure below names the run record that gave it.
+Both levels pass sign-off in release 1.2 (``72aa3cc``, RTL of ``bea8e32``),
+whose layouts are those of top run 16. Each figure below names the run
+record that gave it.
 
 Pins and supply taps
 --------------------
@@ -523,20 +523,13 @@ When you use the files, note the following:
 Open items
 ----------
 
-Both levels pass their sign-off at the RTL of ``bea8e32``, the partition
-equal to release 1.1 and the top laid out again in top run 16 (setup
-+0.257 ns at slow, hold +0.098 ns at fast), and ``signoff run --release``
-passes on that build. It was not made by one ``make signoff`` on a clean
-clone, so release 1.1 (``b736cff``, RTL of ``2ba2d6b``) is the last
-release.
+Release 1.2 (``72aa3cc``) passes sign-off and the release bars at both
+levels from one ``make signoff`` on a clean clone (top setup +0.257 ns at
+slow, hold +0.098 ns at fast). These items stay open:
 
-* The LEF of release 1.1 blocks every layer over the whole outline, the
-  south-east keep-out included. The flow's views open the keep-out from the
-  commit that added ``scripts/lef_keepout.py`` on, which no release has
-  carried yet.
 * The partition's Liberty views are optimistic at its inputs by up to
   0.170 ns at setup on the functional inputs (``dw_stream``), 0.373 ns on
   ``rst_n`` and 0.326 ns on ``scan_in`` (``make boundary-compare`` on the
-  run 16 build, instance ``u_fold2`` in mode acq), where the flat slack is
+  release 1.2 build, instance ``u_fold2`` in mode acq), where the flat slack is
   still +1.291 ns. Use flat timing, or keep that margin, where a path enters
   a partition.

@@ -8,22 +8,20 @@ two-axis steering word keeps it in an 8x8 pixel window. The always-on top
 `hawfinch` (VDD) contains four copies of the fold partition `fold_part` on the
 switchable rail VDD_ACQ, which is turned off once the terminal tracks.
 
-![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 16)](doc/images/hawfinch_route.png)
+![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 16, byte for byte the same in release 1.2)](doc/images/hawfinch_route.png)
 
 The design is signed off at the RTL of `bea8e32`, which repairs eleven
 defects at the ports and in the AHB bridge's reset crossings, with the power
-intent of `fc2dc33`. Top run 16 (runs/hawfinch_16_kept_clamp_nets.rst) laid
-out the top again with the flow of `2beab7f`, which keeps every repair step
-off the nets from the partition outputs to their clamps, so that each such
-net carries only its clamp and antenna diodes. On that build, whose
-partition is the layout of release 1.1, the partition gave `SIGNOFF PASS`
-(30 checks) and the top `SIGNOFF PASS` (31 checks), and every own check
-passes, with its twin failing on its bad input. `signoff run --release`
-passes at both levels on the same databases. The figures below come from
-that build (the run 16 build, sources of `2beab7f`) unless a row says
-otherwise. No `make
-signoff` in one sitting on a clean clone has run since release 1.1, so
-that stays the last release.
+intent of `fc2dc33`. Release 1.2 (`72aa3cc`, runs/release_1_2.rst) is one
+`make signoff` on a clean clone: the partition gives `SIGNOFF PASS` (31
+checks), the top `SIGNOFF PASS` (32 checks), every own check passes with
+its twin failing on its bad input, and `signoff run --release` passes at
+both levels on the same databases. Its layouts are those of top run 16
+(runs/hawfinch_16_kept_clamp_nets.rst), to the byte in DEF and netlists:
+the flow of `2beab7f` keeps every repair step off the nets from the
+partition outputs to their clamps, so that each such net carries only its
+clamp and antenna diodes. The figures below come from the release 1.2
+build (sources of `72aa3cc`) unless a row says otherwise.
 
 Release 1.1 (`b736cff`, runs/release_1_1.rst) and release 1.0 (`cd6292b`,
 runs/release_1_0.rst) hold the RTL from before this repair. Top runs 13 and
@@ -37,26 +35,36 @@ failed on its GDS, so the option is not the default.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.257 ns, hold +0.098 ns; flat across both levels in all four modes: setup +0.071 ns, hold +0.098 ns | run 16 build (partition equal to fold_part run 11); `make flat-timing`, 8 runs |
-| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | run 16 build |
-| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.171 to +0.063 ns of the top's clk_core mean at slow | run 16 build (`make targets-clock`) |
-| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 661, 39 | sign-off bench of the run 16 build at both levels (`make targets-bench`) |
-| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 6.03 mV (0.50%), VDD 3.82 mV (0.32%), VDD_ACQ 2.54 mV (0.21%); partition VSS 0.544 mV (0.045%), VDD_ACQ 0.450 mV | run 16 build |
-| Power | | 113.27 mW at the top, each partition 20.48 mW (workload at typ) | run 16 build |
-| Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, run 16 build |
-| Size | about 79,000 cells and 13 SRAMs at three hypotheses per partition, 2 to 4 accepted | two hypotheses per partition: partition 27,832 cells, top 22,819 cells, both from synthesis; 9 SRAMs (two in each partition and the event FIFO) | run 16 build (runs/signoff.csv; SRAMs as counted by `make four-state-turnover`) |
-| DRC and LVS | clean, no waiver | clean at both levels | run 16 build |
-| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass (two gates at 215.9, within 220) | run 16 build, `make antenna` |
-| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` in the run 16 build |
-| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 16 netlists |
-| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the run 16 netlists |
-| Power intent | switchable domain with isolation | the 332 output clamps declared as the isolation strategy of PD_ACQ and found in the final netlist (324, the 8 of the unread `bist_fail[3:2]` removed), each alone on its partition output's net but for an antenna diode | `make upf-check-final` in the run 16 build |
-| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level, `make bench-bridge` and `make bench-hyp4` (NUM_HYP = 4); coverage top 98.52% lines and 97.37% branches, partition 99.57% and 97.14%; mutants at the default seed: top 29 of 30 and control 19 of 20, partition 27 of 30 and 15 of 20 | run 16 build, mutants and coverage on the bench of `0a1a786` (`signoff run --only lock,design,bench,coverage,mutants`, runs/mutant_seeds.rst, which also holds the seeds of release 1.1) |
+| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.257 ns, hold +0.098 ns; flat across both levels in all four modes: setup +0.071 ns, hold +0.098 ns | release 1.2 build (partition equal to fold_part run 11); `make flat-timing`, 8 runs |
+| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | release 1.2 build |
+| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.171 to +0.063 ns of the top's clk_core mean at slow | release 1.2 build (`make targets-clock`) |
+| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 661, 39 | sign-off bench of the release 1.2 build at both levels (`make targets-bench`) |
+| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 6.03 mV (0.50%), VDD 3.82 mV (0.32%), VDD_ACQ 2.54 mV (0.21%); partition VSS 0.544 mV (0.045%), VDD_ACQ 0.450 mV | release 1.2 build |
+| Power | | 113.27 mW at the top, each partition 20.48 mW (workload at typ) | release 1.2 build |
+| Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, release 1.2 build |
+| Size | about 79,000 cells and 13 SRAMs at three hypotheses per partition, 2 to 4 accepted | two hypotheses per partition: partition 27,832 cells, top 22,819 cells, both from synthesis; 9 SRAMs (two in each partition and the event FIFO) | release 1.2 build (runs/signoff.csv; SRAMs as counted by `make four-state-turnover`) |
+| DRC and LVS | clean, no waiver | clean at both levels | release 1.2 build |
+| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass (two gates at 215.9, within 220) | release 1.2 build, `make antenna` |
+| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` in the release 1.2 build |
+| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the release 1.2 netlists |
+| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the release 1.2 netlists |
+| Power intent | switchable domain with isolation | the 332 output clamps declared as the isolation strategy of PD_ACQ and found in the final netlist (324, the 8 of the unread `bist_fail[3:2]` removed), each alone on its partition output's net but for an antenna diode | `make upf-check-final` in the release 1.2 build |
+| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level, `make bench-bridge` and `make bench-hyp4` (NUM_HYP = 4); coverage top 98.51% lines and 97.37% branches, partition 99.57% and 97.14%; mutants at the default seed: top 29 of 30 and control 19 of 20, partition 27 of 30 and 15 of 20 | release 1.2 build (partition 26 of 30 there); coverage and mutants on the bench of `0a1a786` (`signoff run --only lock,design,bench,coverage,mutants`, runs/mutant_seeds.rst, which also holds the seeds of release 1.1); `make bench-bridge` and `bench-hyp4` in `make ci` |
 
 ## Status
 
 Closed:
 
+- Release 1.2 from a clean checkout of `72aa3cc` (runs/release_1_2.rst):
+  `make signoff` in one sitting (2 h 15 min) gives `SIGNOFF PASS` at both
+  levels and every own check passes; `signoff run --release` passes at both
+  levels on the same databases, with the record of run 16. Final DEF,
+  netlists and SDC equal the run 16 build's files, and the GDS its records
+  but for their dates. Its hand-off is the first to carry the top LEF with
+  the south-east keep-out open.
+- A hypotheses dwell sums a lane-0 slot past 1,024 from one word at an odd
+  place in address order (`0a1a786`); the partition's default draw catches
+  27 of 30 with it (runs/mutant_seeds.rst).
 - Top run 16 (runs/hawfinch_16_kept_clamp_nets.rst): the top flow marks
   each net from a partition output don't-touch once its clamp is placed, so
   that no repair step puts a cell between a partition pin and its clamp,
@@ -134,7 +142,8 @@ Open:
   pins, write-through reads, or one cycle of BIST timing, which the
   interface document does not specify.
 - After detailed routing and before repair, the default top flow starts
-  0.77 ns short (run 16; 0.82 ns in run 15, 0.59 ns in release 1.1),
+  0.77 ns short (run 16 and release 1.2; 0.82 ns in run 15, 0.59 ns in
+  release 1.1),
   beyond the 0.2 ns that the closure plan aims for, and two repair rounds
   close it. The cause is
   the platform's wire table, which gives Metal5 less than half of its
@@ -150,15 +159,8 @@ Open:
 - Partition views are optimistic at the partition's inputs by up to 0.170 ns
   at setup on functional inputs, 0.373 ns on `rst_n` and 0.326 ns on
   `scan_in`, because derates do not reach inside a Liberty view (`make
-  boundary-compare` on the run 16 build); the flat slacks are positive
+  boundary-compare` on the release 1.2 build); the flat slacks are positive
   (+1.291 ns at the worst input).
-- The LEF of release 1.1 blocks the south-east keep-out, which is reserved
-  for the VDD_ACQ supply clamp. The top's views open it since
-  `scripts/lef_keepout.py` (run 16 build: 7 obstruction rectangles opened);
-  no release has carried that yet.
-- `signoff run --release` passes at both levels on the run 16 build, but
-  that build was not made by one `make signoff` on a clean clone, so no
-  release is cut from it.
 - The four-state runs model power-off as unknown state and outputs, with no
   supply simulation.
 
