@@ -7,7 +7,8 @@ Run
 A fresh clone of ``main`` at ``72aa3cc``, with an empty build folder, ran
 ``make signoff`` from 07:22:57 to 09:37:43 on 2026-12-25, in one sitting
 (2 h 15 min). Its sources are those of top run 16 (flow of ``2beab7f``,
-RTL of ``2ba2d6b``); the commits since then change documents only. Both flows
+RTL of ``bea8e32``); the commits since then change documents, the run 16
+record and runs/signoff.csv only. Both flows
 ran on eight threads and each sign-off on six (``SIGNOFF_JOBS``). Beside the
 partition's flow, from 07:30 to 07:43, the machine also ran ``signoff run
 --only lock,design,bench,coverage,mutants -j 3`` at both levels on the bench
