@@ -84,7 +84,8 @@ ci:
 	$(MAKE) --no-print-directory handoff-files-fails
 	$(MAKE) --no-print-directory sdc-exceptions-fails
 	$(MAKE) --no-print-directory lef-keepout-fails
-	@echo "ci: 17 passed, 0 failed"
+	$(MAKE) --no-print-directory tm2-spacing-fails
+	@echo "ci: 18 passed, 0 failed"
 
 # Every level from a clean checkout to GDS, then the full sign-off of each and the project's own
 # checks on the final netlists. Every check runs, and the target fails if any of them failed.
@@ -98,7 +99,7 @@ OWN_CHECKS := fold_part-route-clock hawfinch-route-clock scan-trace scan-check s
   four-state-turnover four-state-turnover-fails four-state-track four-state-track-fails \
   four-state-dwell four-state-dwell-fails four-state-timeout four-state-timeout-fails \
   four-state-clocks-fails bist-netlist bist-netlist-fails flat-timing flat-timing-fails \
-  antenna antenna-fails upf-check-final upf-check-fails targets-floorplan targets-layout \
+  antenna antenna-fails tm2-spacing tm2-spacing-fails upf-check-final upf-check-fails targets-floorplan targets-layout \
   targets-layout-fails targets-clock targets-clock-fails boundary-compare handoff-files \
   handoff-files-fails lef-keepout-fails
 OWN_CHECKS_AFTER_SIGNOFF := targets-bench targets-bench-fails

@@ -2677,6 +2677,30 @@ module hawfinch_tb;
       core_restart();
     end
     if (first_count == 0 || won_count == 0) fail("the writes did not straddle the time-out");
+
+    // A core reset that falls in the cycle after the time-out's edge, while
+    // that edge's power error is still to reach IRQ, clears it with the rest
+    // of the core: after the release neither IRQ.PWR_ERR nor STATUS.PWR_ERR
+    // is set.
+    write_now(A_CTRL, MODE_ACQ, "request before a reset at the time-out");
+    wait_req(1'b1, 64, "request before a reset at the time-out");
+    fall = core_cycle;
+    do begin
+      @(negedge clk_core);
+      if (core_cycle > fall + PWR_TIMEOUT + 64) fail("no time-out before the reset");
+    end while (pwr_acq_req !== 1'b0);
+    core_rst_n = 1'b0;
+    note("core_rst_n asserted half a cycle after the time-out's edge");
+    wait_core(4);
+    #1.9 core_rst_n = 1'b1;
+    wait_core(24);
+    repeat (6) @(posedge hclk);
+    ctrl_value = '0;
+    status_pwr_err = 1'b0;
+    exp_dwell_len = 32'h1000;
+    exp_trk_frame = 32'h1000;
+    expect_reg(A_IRQ, 32'h0, "IRQ after a core reset in the cycle after the time-out");
+    check_status(32'h0, "after a core reset in the cycle after the time-out");
   endtask
 
   // ---------------------------------------------------------------------

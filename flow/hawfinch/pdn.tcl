@@ -60,11 +60,15 @@ set crosser 8
 set overlap 12
 set bus 30
 set trunk 30
-set vdd_strap 9
+set vdd_strap 7
 set vdd_segment 110
 set spine_strap 15
 set spine_pairs 4
-set gap 4
+# TopMetal2 lines of which one is wider than 5 um and that run side by side
+# for more than 50 um need 5 um between them (the kit's rule TM2.bR), so every
+# clearance between TopMetal2 straps is 5 um
+set gap 5
+set wide_spacing 5
 
 # Collect each partition's supply straps in die coordinates
 set part_straps {}
@@ -231,8 +235,12 @@ foreach entry $part_straps {
   strap $net TopMetal2 [expr {$centre - $part_strap / 2.0}] $bottom [expr {$centre + $part_strap / 2.0}] $top
 }
 
-# Stack TopMetal2 on the channel trunks
-foreach {net left right} $channel_trunks {
+# Stack TopMetal2 on the channel trunks. The TopMetal1 trunks stand 2 um
+# apart; on TopMetal2 each gives way by 1.5 um at the centre, for 5 um.
+set channel_tm2 [list \
+  VDD_ACQ [expr {$channel_x0 + 2}] [expr {$channel_mid - $wide_spacing / 2.0}] \
+  VSS [expr {$channel_mid + $wide_spacing / 2.0}] [expr {$channel_x1 - 2}]]
+foreach {net left right} $channel_tm2 {
   set south_bottom [expr {$net eq "VDD_ACQ" ? 0 : $bus + $gap}]
   set north_top [expr {$net eq "VSS" ? $die_h : $edge_stop}]
   strap $net TopMetal2 $left $south_bottom $right [expr {$spine_y0 + $overlap}]
@@ -273,7 +281,7 @@ for {set index 0} {$index < 2 * $spine_pairs} {incr index} {
 }
 
 # Bring VDD down from each north feed through the gaps between partition
-# straps to the top spine strap
+# straps to the top spine strap, 5 um clear of the partition straps beside it
 set centres {}
 foreach entry $part_straps {
   if {[lindex $entry 4] >= $spine_y1} {
@@ -281,13 +289,12 @@ foreach entry $part_straps {
   }
 }
 set centres [lsort -real -unique $centres]
-set tm2_spacing [microns [[[ord::get_db_tech] findLayer TopMetal2] getSpacing]]
 set vdd_straps 0
 foreach {left right} [lrange $vdd_segments 0 end-2] {
   strap VDD TopMetal2 $left [expr {$die_h - $bus}] $right $die_h
   foreach west [lrange $centres 0 end-1] east [lrange $centres 1 end] {
     set centre [expr {($west + $east) / 2.0}]
-    set room [expr {$east - $west - $part_strap - 2 * $tm2_spacing}]
+    set room [expr {$east - $west - $part_strap - 2 * $wide_spacing}]
     if {$room >= $vdd_strap && $centre - $vdd_strap / 2.0 > $left && $centre + $vdd_strap / 2.0 < $right} {
       strap VDD TopMetal2 [expr {$centre - $vdd_strap / 2.0}] [expr {$zone_top - $spine_strap}] \
         [expr {$centre + $vdd_strap / 2.0}] $die_h
