@@ -120,8 +120,54 @@ foreach pin_name [dict keys $macro_pins] {
   puts "Repair: buffered macro pin $pin_name"
 }
 
-# Repair setup and hold on the routed parasitics, with room for the nets that route again
-repair_timing -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
+# Repair setup and hold on the routed parasitics, with room for the nets that route again. The
+# first two rounds keep each resized cell on its footprint, so that no neighbour moves. A third
+# round repairs only what the second one's routing left, and may change footprints. In top run
+# 17 the second round's routing left one path 0.095 ns short, through cells of drive 1 on long
+# wires (an o21ai_1 on 78 fF took 1.18 ns), which sizing alone did not mend.
+if {$round < 3} {
+  repair_timing -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
+} else {
+  repair_timing -setup_margin 0.1 -hold_margin 0.1 -repair_tns 100 -verbose
+
+  # Where a path still lies within the margin, put a buffer beside each cell of drive 1 on it
+  # whose output slews over 0.5 ns, so that the cell drives only the buffer and the buffer the
+  # wire. Detailed placement below makes room for the buffers.
+  # Read every path's pins first: a later timing query frees the path objects.
+  set weak {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0.1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      dict set weak [get_full_name $pin] 1
+    }
+  }
+  set weak_buffers 0
+  foreach name [dict keys $weak] {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set master [[$iterm getInst] getMaster]
+    if {![string match *_1 [$master getName]] || [$master isBlock] || [$net isDoNotTouch]
+        || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= 0.5} {
+      continue
+    }
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    incr weak_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name weak_drive_${round}_$weak_buffers -net_name weak_drive_net_${round}_$weak_buffers
+    puts [format "Repair: sg13g2_buf_4 weak_drive_%s_%d after %s (%s, slew %.3f ns)" $round $weak_buffers \
+      $name [$master getName] $slew]
+  }
+  puts [format "Repair: %d buffers after weak drivers, setup WNS now %.3f ns" $weak_buffers [worst_slack -max]]
+}
 
 # Mend each hold miss that repair_timing leaves (RSZ-0064; in run 10 the first flop of scan chain
 # 0 behind scan_in[0], 5 to 7 ps short at the fast corner in every mode) with a delay cell or a

@@ -109,12 +109,12 @@ $(HAWFINCH_RESULTS)/5_1_grt.odb: $(HAWFINCH_RESULTS)/4_cts.odb $(call HAWFINCH_C
 $(HAWFINCH_RESULTS)/5_2_route.odb: $(HAWFINCH_RESULTS)/5_1_grt.odb
 	$(HAWFINCH_FLOW) do-5_2_route
 
-# Fill cells, then up to two rounds of repair on extracted parasitics, each routing the changed
-# nets again
+# Fill cells, then up to three rounds of repair on extracted parasitics, each routing the changed
+# nets again (a round with nothing to repair keeps the database)
 $(HAWFINCH_RESULTS)/5_route.odb: $(HAWFINCH_RESULTS)/5_2_route.odb flow/lib/extract.tcl flow/hawfinch/eco.tcl \
     flow/hawfinch/kept_nets.tcl
 	$(HAWFINCH_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(foreach round,1 2,$(HAWFINCH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl \
+	$(foreach round,1 2 3,$(HAWFINCH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_extract_$(round) SESSION_ODB=5_route.odb && \
 	  $(HAWFINCH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/hawfinch/eco.tcl RUN_LOG_NAME_STEM=5_5_repair_$(round) &&) true
 	$(call HAWFINCH_SDC_CHECK,5_route.sdc)
