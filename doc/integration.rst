@@ -10,8 +10,12 @@ VDD_ACQ, which the chip switches off once the terminal tracks. Both supplies
 are 1.2 V on the common ground VSS.
 
 Both levels pass sign-off in release 1.2 (``72aa3cc``, RTL of ``bea8e32``),
-whose layouts are those of top run 16. Each figure below names the run
-record that gave it.
+whose layouts are those of top run 16. That top layout breaks the kit's
+recommended TopMetal2 spacing rule TM2.bR in 41 places, which the sign-off
+deck does not check. Top run 17 (sources of ``95048b2``, same RTL) keeps
+TopMetal2 straps 5 um apart and passes the top's sign-off, but fails the
+stricter antenna deck, so no release carries it yet. Its taps are where the
+table below puts them. Each figure below names the run record that gave it.
 
 Pins and supply taps
 --------------------
@@ -43,7 +47,7 @@ pin onto its routing track and is the reference for exact positions.
    * - North
      - VSS taps
      - five
-     - x = 158.4, 569.3, 1153.6, 1737.8, 2181.8
+     - x = 157.9, 569.3, 1153.6, 1737.8, 2182.8
    * - East
      - Events
      - ``clk_ro``, ``ro_rst_n``, ``ev_valid``, ``ev_data[31:0]`` (35 pins)
@@ -70,7 +74,7 @@ pin onto its routing track and is the reference for exact positions.
      - x = 250.1, 750.4, 1250.7, 1751.0, 2251.2
 
 Each supply tap is a 30 x 30 um square of TopMetal2 at the edge, and the
-positions given are its centre as the grid script laid it in top run 11.
+positions given are its centre as the grid script laid it in top run 17.
 ``clk_core`` enters through the channel between the two southern partitions,
 so that the root of its tree lies at the centre of its sinks.
 

@@ -482,8 +482,18 @@ on the grid and 0.5 um of both metals round every cut. Where overlaps of one
 net meet, as where a strap crosses two straps of the other layer, the
 larger overlap is laid first, and cuts of the smaller one that would come
 closer than 1.06 um to a laid cut are left out. The VDD_ACQ strip beside the
-keep-out is five straps of 28.45 um with 4 um slits next to the 30 um trunk,
+keep-out is five straps of 27.45 um with 5 um slits next to the 30 um trunk,
 since TopMetal2 wider than 30 um needs slits.
+
+TopMetal2 lines of which one is wider than 5 um and that run side by side
+for more than 50 um keep 5 um apart, the kit's recommended rule TM2.bR,
+which the sign-off deck leaves out. Every clearance between TopMetal2 straps
+is therefore 5 um: between the band trunks, between the strip's straps,
+and to the edge buses. In the channels the TopMetal1 trunks stand 2 um apart
+and the TopMetal2 trunks on them 5 um, each giving way by 1.5 um at the
+channel's centre. The VDD straps that bring the north feeds down to the
+spine are 7 um wide, 5.1 um clear of the 8 um partition straps on either
+side. ``make tm2-spacing`` runs the rule on the top's GDS.
 
 The estimate on the placed top (``make hawfinch-ir-estimate``, five taps per
 net as the only sources, 34 mW per partition) gives 3.68 mV on VDD_ACQ,

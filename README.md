@@ -8,7 +8,18 @@ two-axis steering word keeps it in an 8x8 pixel window. The always-on top
 `hawfinch` (VDD) contains four copies of the fold partition `fold_part` on the
 switchable rail VDD_ACQ, which is turned off once the terminal tracks.
 
-![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 16, byte for byte the same in release 1.2)](doc/images/hawfinch_route.png)
+![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 17)](doc/images/hawfinch_route.png)
+
+The top was laid out again in top run 17 (runs/hawfinch_17_tm2_spacing.rst,
+sources of `95048b2`). Its grid keeps TopMetal2 straps 5 um apart, the
+kit's recommended rule TM2.bR, which the sign-off deck leaves out and which
+the release 1.2 layout breaks in 41 places; `make tm2-spacing` finds no
+marker in the new GDS. The new routing left one path 0.095 ns short, which a
+third repair round after routing mends. On that build the top gives
+`SIGNOFF PASS` (31 checks) and the partition `SIGNOFF PASS` (30 checks),
+but the stricter antenna deck fails at four gates (Metal4 ratios up to
+337.7 against 220), so no release is cut from it. The figures below come from the run 17
+build unless a row says otherwise.
 
 The design is signed off at the RTL of `bea8e32`, which repairs eleven
 defects at the ports and in the AHB bridge's reset crossings, with the power
@@ -20,8 +31,7 @@ both levels on the same databases. Its layouts are those of top run 16
 (runs/hawfinch_16_kept_clamp_nets.rst), to the byte in DEF and netlists:
 the flow of `2beab7f` keeps every repair step off the nets from the
 partition outputs to their clamps, so that each such net carries only its
-clamp and antenna diodes. The figures below come from the release 1.2
-build (sources of `72aa3cc`) unless a row says otherwise.
+clamp and antenna diodes.
 
 Release 1.1 (`b736cff`, runs/release_1_1.rst) and release 1.0 (`cd6292b`,
 runs/release_1_0.rst) hold the RTL from before this repair. Top runs 13 and
@@ -35,26 +45,47 @@ failed on its GDS, so the option is not the default.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.257 ns, hold +0.098 ns; flat across both levels in all four modes: setup +0.071 ns, hold +0.098 ns | release 1.2 build (partition equal to fold_part run 11); `make flat-timing`, 8 runs |
-| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | release 1.2 build |
-| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.171 to +0.063 ns of the top's clk_core mean at slow | release 1.2 build (`make targets-clock`) |
-| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 661, 39 | sign-off bench of the release 1.2 build at both levels (`make targets-bench`) |
-| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 6.03 mV (0.50%), VDD 3.82 mV (0.32%), VDD_ACQ 2.54 mV (0.21%); partition VSS 0.544 mV (0.045%), VDD_ACQ 0.450 mV | release 1.2 build |
-| Power | | 113.27 mW at the top, each partition 20.48 mW (workload at typ) | release 1.2 build |
-| Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, release 1.2 build |
-| Size | about 79,000 cells and 13 SRAMs at three hypotheses per partition, 2 to 4 accepted | two hypotheses per partition: partition 27,832 cells, top 22,819 cells, both from synthesis; 9 SRAMs (two in each partition and the event FIFO) | release 1.2 build (runs/signoff.csv; SRAMs as counted by `make four-state-turnover`) |
-| DRC and LVS | clean, no waiver | clean at both levels | release 1.2 build |
-| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: pass (two gates at 215.9, within 220) | release 1.2 build, `make antenna` |
-| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` in the release 1.2 build |
-| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the release 1.2 netlists |
-| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the release 1.2 netlists |
-| Power intent | switchable domain with isolation | the 332 output clamps declared as the isolation strategy of PD_ACQ and found in the final netlist (324, the 8 of the unread `bist_fail[3:2]` removed), each alone on its partition output's net but for an antenna diode | `make upf-check-final` in the release 1.2 build |
-| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level, `make bench-bridge` and `make bench-hyp4` (NUM_HYP = 4); coverage top 98.51% lines and 97.37% branches, partition 99.57% and 97.14%; mutants at the default seed: top 29 of 30 and control 19 of 20, partition 27 of 30 and 15 of 20 | release 1.2 build (partition 26 of 30 there); coverage and mutants on the bench of `0a1a786` (`signoff run --only lock,design,bench,coverage,mutants`, runs/mutant_seeds.rst, which also holds the seeds of release 1.1); `make bench-bridge` and `bench-hyp4` in `make ci` |
+| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.193 ns, hold +0.100 ns; flat across both levels in all four modes: setup +0.071 ns, hold +0.097 ns | run 17 build (partition equal to fold_part run 11 in its figures); `make flat-timing`, 8 runs |
+| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | run 17 build |
+| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.227 to +0.077 ns of the top's clk_core mean at slow | run 17 build (`make targets-clock`) |
+| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 661, 39 | sign-off bench of the run 17 build at both levels (`make targets-bench`) |
+| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 6.26 mV (0.52%), VDD 4.22 mV (0.35%), VDD_ACQ 2.54 mV (0.21%); partition VSS 0.544 mV (0.045%), VDD_ACQ 0.450 mV | run 17 build |
+| Power | | 113.27 mW at the top, each partition 20.48 mW (workload at typ) | run 17 build |
+| Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, run 17 build |
+| Size | about 79,000 cells and 13 SRAMs at three hypotheses per partition, 2 to 4 accepted | two hypotheses per partition: partition 27,832 cells, top 22,819 cells, both from synthesis; 9 SRAMs (two in each partition and the event FIFO) | run 17 build (runs/signoff.csv; SRAMs as counted by `make four-state-turnover`) |
+| DRC and LVS | clean, no waiver | clean at both levels | run 17 build |
+| TopMetal2 beside wide lines | the kit's recommended rule TM2.bR (5 um beside a line over 5 um wide, over a run of more than 50 um), which sign-off's deck leaves out | no marker in the top's GDS (5,583 TopMetal2 polygons); the release 1.2 layout breaks it in 41 places | run 17 build, `make tm2-spacing`; release 1.2's grid counted on the run 17 floorplan (runs/hawfinch_17_tm2_spacing.rst) |
+| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: **fails**, four gates over 220 on Metal4: two at 337.7 inside `u_fold3` (at 1452.5, 930.9 um) and two at 262.6 inside the FIFO SRAM (at 1901.2, 1209.7 um); release 1.2 passed (215.9) | run 17 build, `make antenna` |
+| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` in the run 17 build |
+| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 17 netlists |
+| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the run 17 netlists |
+| Power intent | switchable domain with isolation | the 332 output clamps declared as the isolation strategy of PD_ACQ and found in the final netlist (324, the 8 of the unread `bist_fail[3:2]` removed), each alone on its partition output's net but for an antenna diode | `make upf-check-final` in the run 17 build |
+| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level, `make bench-bridge` and `make bench-hyp4` (NUM_HYP = 4); coverage top 98.51% lines and 97.37% branches, partition 99.57% and 97.14%; mutants at the default seed: top 29 of 30 and control 19 of 20, partition 27 of 30 and 15 of 20 | run 17 build: the top's sign-off on the bench of `13d0585`, the partition's likewise; `make bench-bridge` and `bench-hyp4` in `make ci` |
 
 ## Status
 
 Closed:
 
+- TopMetal2 straps of the top's grid keep 5 um apart wherever the kit's
+  recommended rule TM2.bR asks it (`13d0585`): between the band trunks, the
+  strips beside the keep-out and the channel trunks, and beside the north
+  VDD straps, now 7 um wide. `make tm2-spacing` runs
+  `scripts/tm2_wide_spacing.drc` on the top's GDS as an own check of
+  `make signoff`, because sign-off's deck leaves recommended rules out and
+  the kit's own form of this one flags nothing in this KLayout; its twin
+  `tm2-spacing-fails` (in `make ci`) must find exactly the one pair 4 um
+  apart in tests/cases/tm2_wide_spacing.py. Run 17's GDS has no marker.
+- A power error's interrupt event taken by a core reset (`13d0585`):
+  `timeout_write` ends with `core_rst_n` asserted half a cycle after a
+  time-out's edge, and IRQ and STATUS must read clear after the release.
+  Without the reset value of `pwr_err_event` (pwr_ctl.sv, line 91) the
+  event outlives the reset and sets IRQ.PWR_ERR; the bench of `13d0585`
+  fails that run ("register 00c reads 00000004") and the bench of
+  `0e64d26` passes it (`signoff run --only bench`, runs/hawfinch_17_tm2_spacing.rst).
+- A third repair round after routing (`95048b2`) may change footprints and
+  buffers each drive-1 cell with an output slew over 0.5 ns on a path still
+  within the 0.1 ns margin; in run 17 it mended the 0.095 ns that the second
+  round's routing left.
 - Release 1.2 from a clean checkout of `72aa3cc` (runs/release_1_2.rst):
   `make signoff` in one sitting (2 h 15 min) gives `SIGNOFF PASS` at both
   levels and every own check passes; `signoff run --release` passes at both
@@ -129,6 +160,15 @@ Closed:
 
 Open:
 
+- The stricter antenna deck fails on run 17's GDS: four gates over the
+  ratio of 220 on Metal4, two at 337.7 behind an input of `u_fold3` (at
+  1452.5, 930.9 um) and two at 262.6 behind an input pin of the FIFO SRAM
+  (at 1901.2, 1209.7 um). Sign-off's antenna check passes, since the
+  partition's abstract has no antenna values and the SRAM's are the kit's.
+  The same kind of gate broke the deck in run 14. Whether the third repair
+  round's routing made these was not found out: no GDS of the two-round
+  database was kept. So `make signoff` fails on this build, and no release
+  is cut from it; release 1.2 passes the deck but breaks TM2.bR.
 - Survivors of the default draw: one in each draw at the top and eight at
   the partition (runs/mutant_seeds.rst, Default draw after the carry dwell).
   From reading, the two at the top and two at the partition change no
@@ -142,10 +182,10 @@ Open:
   pins, write-through reads, or one cycle of BIST timing, which the
   interface document does not specify.
 - After detailed routing and before repair, the default top flow starts
-  0.77 ns short (run 16 and release 1.2; 0.82 ns in run 15, 0.59 ns in
-  release 1.1),
+  0.854 ns short in run 17 (0.77 ns in run 16 and release 1.2, 0.82 ns in
+  run 15, 0.59 ns in release 1.1),
   beyond the 0.2 ns that the closure plan aims for, and two repair rounds
-  close it. The cause is
+  close it (three in run 17). The cause is
   the platform's wire table, which gives Metal5 less than half of its
   extracted capacitance (run 13, `make hawfinch-layer-rc-fit`). With the
   option `TOP_LAYER_RC = fit` (each corner's capacitance fitted, setup
@@ -157,10 +197,10 @@ Open:
   FIFO SRAM. Until those nets have diodes that the deck counts, the option
   is not the default.
 - Partition views are optimistic at the partition's inputs by up to 0.170 ns
-  at setup on functional inputs, 0.373 ns on `rst_n` and 0.326 ns on
+  at setup on functional inputs, 0.372 ns on `rst_n` and 0.346 ns on
   `scan_in`, because derates do not reach inside a Liberty view (`make
-  boundary-compare` on the release 1.2 build); the flat slacks are positive
-  (+1.291 ns at the worst input).
+  boundary-compare` on the run 17 build); the flat slacks are positive
+  (+1.214 ns at the worst input).
 - The four-state runs model power-off as unknown state and outputs, with no
   supply simulation.
 
@@ -177,7 +217,8 @@ must fail), the partition's views from its placed database, and
 `signoff run --early` on the partition's placed database and on the top's
 synthesized netlist, the UPF read of both levels, and the twins that must
 fail on bad inputs: UPF names, clamps and a delay cell before a clamp, flat timing with partial parasitics, the
-hand-off manifest, the SDC exceptions and the top LEF's keep-out step.
+hand-off manifest, the SDC exceptions, the top LEF's keep-out step and the
+TopMetal2 spacing deck.
 
 Other targets:
 
@@ -190,6 +231,7 @@ Other targets:
 | `make hawfinch-layer-rc-fit` | each routing layer's capacitance per um fitted to the top's final extraction at each corner, beside the platform's table |
 | `make fold_part-route-clock`, `hawfinch-route-clock` | insertion delay and skew at the registers and port registers, each corner |
 | `make scan-check`, `four-state`, `bist-netlist`, `flat-timing` | the project's own checks on the final netlists; each has a `-fails` twin that must catch a bad input |
+| `make antenna`, `tm2-spacing` | the stricter antenna deck and the TopMetal2 spacing rule TM2.bR on the top's GDS, each with a `-fails` twin |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF of both levels in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the project's own checks; the partition's sign-off runs beside the top's flow and the own checks beside the top's sign-off, each sign-off's output in `build/signoff/NAME.log` |
 
