@@ -21,7 +21,11 @@ but the stricter antenna deck fails at four gates (Metal4 ratios up to
 337.7 against 220), so no release is cut from it. The figures below come from the run 17
 build unless a row says otherwise.
 
-The design is signed off at the RTL of `bea8e32`, which repairs eleven
+**The design is not signed off.** No layout in the project passes every own
+check: run 17 fails the stricter antenna deck, and the release 1.2 layout
+breaks TM2.bR. The antenna miss stands in signoff/pending.
+
+Release 1.2 was cut at the RTL of `bea8e32`, which repairs eleven
 defects at the ports and in the AHB bridge's reset crossings, with the power
 intent of `fc2dc33`. Release 1.2 (`72aa3cc`, runs/release_1_2.rst) is one
 `make signoff` on a clean clone: the partition gives `SIGNOFF PASS` (31
