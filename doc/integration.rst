@@ -9,13 +9,14 @@ edge. The top runs on the always-on supply VDD, and the partitions run on
 VDD_ACQ, which the chip switches off once the terminal tracks. Both supplies
 are 1.2 V on the common ground VSS.
 
-Both levels pass sign-off in release 1.2 (``72aa3cc``, RTL of ``bea8e32``),
-whose layouts are those of top run 16. That top layout breaks the kit's
-recommended TopMetal2 spacing rule TM2.bR in 41 places, which the sign-off
-deck does not check. Top run 17 (sources of ``95048b2``, same RTL) keeps
-TopMetal2 straps 5 um apart and passes the top's sign-off, but fails the
-stricter antenna deck, so no release carries it yet. Its taps are where the
-table below puts them. Each figure below names the run record that gave it.
+Both levels pass sign-off and the release bars in release 1.3 (``8b277c5``,
+RTL of ``bea8e32``), from one ``make signoff`` on a clean clone. Its top
+layout is that of top run 18: the grid keeps TopMetal2 straps 5 um apart
+(the kit's recommended rule TM2.bR), and every input pin of the partitions
+and of the FIFO SRAM is protected by a diode or a driver on the layers that
+reach it, so the stricter antenna deck passes. Release 1.2 has the same RTL,
+but its top layout breaks TM2.bR in 41 places. Each figure below names the
+run record that gave it.
 
 Pins and supply taps
 --------------------
@@ -74,14 +75,15 @@ pin onto its routing track and is the reference for exact positions.
      - x = 250.1, 750.4, 1250.7, 1751.0, 2251.2
 
 Each supply tap is a 30 x 30 um square of TopMetal2 at the edge, and the
-positions given are its centre as the grid script laid it in top run 17.
+positions given are its centre as the grid script laid it in top run 18
+(release 1.3; ``make targets-layout`` in that build).
 ``clk_core`` enters through the channel between the two southern partitions,
 so that the root of its tree lies at the centre of its sinks.
 
 A keep-out of 200 x 200 um fills the south-east corner (x = 2503.36 to
 2703.36 um, y = 0 to 200 um). It is reserved for the VDD_ACQ supply clamp.
 ``make targets-layout`` found no instance, pin or wire in it on the release
-1.1 build, as on top run 11.
+1.3 build.
 
 Supplies
 --------
@@ -113,9 +115,9 @@ TopMetal2 trunks in the east band and the channels, and on TopMetal2 straps
 over the partitions. The grid was designed for five sources a net, and the
 IR figures below assume them.
 
-On the sign-off workload the block draws 112.26 mW (top run 12). That
-figure counts each partition at 20.72 mW, the power of the partition's
-sign-off with the bench of commit ``2ba2d6b``.
+On the sign-off workload the block draws 113.27 mW (release 1.3, top
+sign-off). That figure counts each partition at 20.48 mW, the power of the
+partition's sign-off in the same build.
 
 The UPF of both levels is in ``upf/``. It has the always-on domain of the top
 and the switchable domain of ``u_fold0`` to ``u_fold3``, with the power
@@ -164,29 +166,29 @@ your grid up to them.
      - Run
    * - Top
      - VSS
-     - 4.41 mV (0.37%)
+     - 6.24 mV (0.52%)
      - 14.4 mV (1.2%)
-     - top run 12
+     - release 1.3
    * - Top
      - VDD
-     - 2.90 mV (0.24%)
+     - 4.21 mV (0.35%)
      - 14.4 mV (1.2%)
-     - top run 12
+     - release 1.3
    * - Top
      - VDD_ACQ
-     - 2.57 mV (0.21%)
+     - 2.54 mV (0.21%)
      - 14.4 mV (1.2%)
-     - top run 12
+     - release 1.3
    * - Partition
      - VSS
-     - 0.548 mV (0.046%)
+     - 0.544 mV (0.045%)
      - 4.8 mV (0.4%)
-     - partition run 11
+     - release 1.3
    * - Partition
      - VDD_ACQ
-     - 0.453 mV (0.038%)
+     - 0.450 mV (0.038%)
      - 4.8 mV (0.4%)
-     - partition run 11
+     - release 1.3
 
 Power sequence
 --------------
@@ -527,13 +529,13 @@ When you use the files, note the following:
 Open items
 ----------
 
-Release 1.2 (``72aa3cc``) passes sign-off and the release bars at both
-levels from one ``make signoff`` on a clean clone (top setup +0.257 ns at
-slow, hold +0.098 ns at fast). These items stay open:
+Release 1.3 (``8b277c5``) passes sign-off and the release bars at both
+levels from one ``make signoff`` on a clean clone (top setup +0.270 ns at
+slow, hold +0.095 ns at fast). These items stay open:
 
 * The partition's Liberty views are optimistic at its inputs by up to
-  0.170 ns at setup on the functional inputs (``dw_stream``), 0.373 ns on
-  ``rst_n`` and 0.326 ns on ``scan_in`` (``make boundary-compare`` on the
-  release 1.2 build, instance ``u_fold2`` in mode acq), where the flat slack is
-  still +1.291 ns. Use flat timing, or keep that margin, where a path enters
+  0.170 ns at setup on the functional inputs (``dw_stream``), 0.383 ns on
+  ``rst_n`` and 0.343 ns on ``scan_in`` (``make boundary-compare`` on the
+  release 1.3 build, instance ``u_fold2`` in mode acq), where the flat slack is
+  still +1.224 ns. Use flat timing, or keep that margin, where a path enters
   a partition.

@@ -533,7 +533,16 @@ with only part of its parasitics fails the check.
 The stricter antenna deck of the tool notes runs on the top's GDS
 (``make antenna``). It credits a diode only on the layers that already join
 it to the gate, and fails on a metal ratio over 220 or a via ratio over 22,
-10% over the kit's limits of 200 and 20.
+10% over the kit's limits of 200 and 20. Neither sign-off nor OpenROAD's
+antenna check sees the gates behind the partition's inputs, since its
+abstract carries no antenna areas, and the FIFO SRAM's LEF gives its gate
+areas for Metal3 alone. Before global routing the top flow therefore gives
+each input pin of both blocks a gate area for every layer, scaled down for
+the block's own wiring from pin to gate: 0.03 um2 at a partition input, and
+at an SRAM input the LEF's gate area times (180 - inner ratio) / 200, where
+the inner ratio is the LEF's metal area inside the SRAM over its gate area.
+The flow's antenna repair after global and detailed routing, and in each
+repair round, then judges these nets layer by layer as the deck does.
 
 RTL freeze
 ----------

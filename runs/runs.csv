@@ -31,3 +31,4 @@ hawfinch_15,hawfinch,route,0.066,0.000,0.098,0,0,570743,"repair of the defects a
 hawfinch_16,hawfinch,route,0.257,0.000,0.098,0,0,570544,"repair kept off the nets from partition outputs to their clamps (don't-touch from the floorplan, diodes allowed); -0.770 / -0.012 ns after detailed routing before repair, two repair rounds; full sign-off SIGNOFF PASS, 31 checks with record written; partition of the release 1.1 build"
 fold_part_13,fold_part,route,0.044,0.000,0.101,0,0,437370,"rebuilt with make signoff on an empty build folder, sources unchanged; full sign-off SIGNOFF PASS, 30 checks with record written, figures equal to those held"
 hawfinch_17,hawfinch,route,0.193,0.000,0.100,0,0,570498,"grid with every TopMetal2 clearance at 5 um (TM2.bR), no marker in make tm2-spacing; -0.854 / +0.014 ns after detailed routing before repair; two rounds left -0.095 ns in sign-off, a third round (buffers after three drive-1 cells) mended it; full sign-off SIGNOFF PASS, 31 checks with record written; the stricter antenna deck fails (four gates at Metal4 ratios 337.7 and 262.6); partition of fold_part run 13"
+hawfinch_18,hawfinch,route,0.270,0.000,0.095,0,0,570152,"input pins of the partition and the FIFO SRAM given a gate area on every layer before global routing, so that the flow's antenna repair judges them; -0.903 / +0.008 ns after detailed routing before repair, two repair rounds (the third found nothing); full sign-off SIGNOFF PASS, 32 checks; the stricter antenna deck passes with no gate at the ratio of 200; partition of fold_part run 13; the release 1.3 build repeats it in DEF and netlist"

@@ -62,10 +62,11 @@ puts "Antenna: $::diodes_added diodes at the partition boundary"
 # out. The gate area given is scaled so that the top's own metal may take only what is left of
 # a ratio of 180 once the block's wiring is counted: area = gate * (180 - inner ratio) / 200,
 # at least a twentieth of the gate. For the SRAM the LEF gives the gate and inner metal areas
-# of each pin. The partition's abstract gives neither: its inputs drive one or two gates of about
-# 0.1 um2 behind up to 50 um of wire (about 100 of ratio, read from the partition's final
-# database in the run 17 build), so each gets 0.03 um2, which holds the top's unprotected
-# metal at a pin to 6 um2.
+# of each pin. The partition's abstract gives neither. In its final database (run 17 build), 67
+# of its 79 inputs reach their gates by at most 51 um of wire, a ratio of about 100 behind a
+# gate of 0.1 um2 such as scan_in[1]'s; 10 drive nothing, and scan_in[3] and test_mode run 488
+# and 650 um inside, where the partition's own diodes guard them. Each partition input gets
+# 0.03 um2, which holds the top's metal without a diode or driver at the pin to 6 um2.
 set ::antenna_budget 180.0
 set ::partition_input_gate_area 0.03
 

@@ -8,68 +8,74 @@ two-axis steering word keeps it in an 8x8 pixel window. The always-on top
 `hawfinch` (VDD) contains four copies of the fold partition `fold_part` on the
 switchable rail VDD_ACQ, which is turned off once the terminal tracks.
 
-![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 17)](doc/images/hawfinch_route.png)
+![Routed top: four partitions, the spine with the FIFO SRAM at its east end, and the east band (from the flow's final report of top run 18, the layout of release 1.3)](doc/images/hawfinch_route.png)
 
-The top was laid out again in top run 17 (runs/hawfinch_17_tm2_spacing.rst,
-sources of `95048b2`). Its grid keeps TopMetal2 straps 5 um apart, the
-kit's recommended rule TM2.bR, which the sign-off deck leaves out and which
-the release 1.2 layout breaks in 41 places; `make tm2-spacing` finds no
-marker in the new GDS. The new routing left one path 0.095 ns short, which a
-third repair round after routing mends. On that build the top gives
-`SIGNOFF PASS` (31 checks) and the partition `SIGNOFF PASS` (30 checks),
-but the stricter antenna deck fails at four gates (Metal4 ratios up to
-337.7 against 220), so no release is cut from it. The figures below come from the run 17
-build unless a row says otherwise.
+The design is signed off in release 1.3 (`8b277c5`, runs/release_1_3.rst),
+at the RTL of `bea8e32` and the power intent of `fc2dc33`. One `make
+signoff` on a clean clone gives `SIGNOFF PASS` at the partition (30
+checks) and at the top (31 checks, with the record written), and every own
+check passes with its twin failing on its bad input, the stricter antenna
+deck and the TopMetal2 spacing deck among them. `signoff run --release`
+passes at both levels on the same databases. The top layout is that of top
+run 18 (runs/hawfinch_18_block_pin_antennas.rst), equal to it in final DEF
+and netlist. Before global routing the top flow gives the input pins of the
+partition and the FIFO SRAM a gate area on every layer, so that the
+router's antenna check and repair judge the nets that end there; in run 17
+two such nets reached their pins by long Metal4 that joined no diode or
+driver below Metal5, and the stricter deck failed at Metal4 ratios of 337.7
+and 262.6. The grid keeps TopMetal2 straps 5 um apart (TM2.bR, `13d0585`).
+The figures below come from the release 1.3 build unless a row says
+otherwise.
 
-**The design is not signed off.** No layout in the project passes every own
-check: run 17 fails the stricter antenna deck, and the release 1.2 layout
-breaks TM2.bR. The antenna miss stands in signoff/pending.
-
-Release 1.2 was cut at the RTL of `bea8e32`, which repairs eleven
-defects at the ports and in the AHB bridge's reset crossings, with the power
-intent of `fc2dc33`. Release 1.2 (`72aa3cc`, runs/release_1_2.rst) is one
-`make signoff` on a clean clone: the partition gives `SIGNOFF PASS` (31
-checks), the top `SIGNOFF PASS` (32 checks), every own check passes with
-its twin failing on its bad input, and `signoff run --release` passes at
-both levels on the same databases. Its layouts are those of top run 16
-(runs/hawfinch_16_kept_clamp_nets.rst), to the byte in DEF and netlists:
-the flow of `2beab7f` keeps every repair step off the nets from the
-partition outputs to their clamps, so that each such net carries only its
-clamp and antenna diodes.
-
-Release 1.1 (`b736cff`, runs/release_1_1.rst) and release 1.0 (`cd6292b`,
-runs/release_1_0.rst) hold the RTL from before this repair. Top runs 13 and
-14 (runs/hawfinch_13_layer_rc.rst, runs/hawfinch_14_corner_rc.rst) tried the
+Release 1.2 (`72aa3cc`, runs/release_1_2.rst) has the same RTL, but its
+top layout (run 16) breaks TM2.bR in 41 places. Release 1.1 (`b736cff`,
+runs/release_1_1.rst) and release 1.0 (`cd6292b`, runs/release_1_0.rst)
+hold the RTL from before the repair of `bea8e32`. Top runs 13 and 14
+(runs/hawfinch_13_layer_rc.rst, runs/hawfinch_14_corner_rc.rst) tried the
 flow option `TOP_LAYER_RC = fit` (fitted capacitance at each corner, setup
 repair with a 0.2 ns margin before routing): it started detailed routing at
 -0.152 ns and gave `SIGNOFF PASS` at the top, but the stricter antenna deck
-failed on its GDS, so the option is not the default.
+failed on its GDS, and the option has not been run since the flow gave the
+block pins gate areas, so it is not the default.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.193 ns, hold +0.100 ns; flat across both levels in all four modes: setup +0.071 ns, hold +0.097 ns | run 17 build (partition equal to fold_part run 11 in its figures); `make flat-timing`, 8 runs |
-| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | run 17 build |
-| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.227 to +0.077 ns of the top's clk_core mean at slow | run 17 build (`make targets-clock`) |
-| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 661, 39 | sign-off bench of the run 17 build at both levels (`make targets-bench`) |
-| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 6.26 mV (0.52%), VDD 4.22 mV (0.35%), VDD_ACQ 2.54 mV (0.21%); partition VSS 0.544 mV (0.045%), VDD_ACQ 0.450 mV | run 17 build |
-| Power | | 113.27 mW at the top, each partition 20.48 mW (workload at typ) | run 17 build |
-| Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, run 17 build |
-| Size | about 79,000 cells and 13 SRAMs at three hypotheses per partition, 2 to 4 accepted | two hypotheses per partition: partition 27,832 cells, top 22,819 cells, both from synthesis; 9 SRAMs (two in each partition and the event FIFO) | run 17 build (runs/signoff.csv; SRAMs as counted by `make four-state-turnover`) |
-| DRC and LVS | clean, no waiver | clean at both levels | run 17 build |
-| TopMetal2 beside wide lines | the kit's recommended rule TM2.bR (5 um beside a line over 5 um wide, over a run of more than 50 um), which sign-off's deck leaves out | no marker in the top's GDS (5,583 TopMetal2 polygons); the release 1.2 layout breaks it in 41 places | run 17 build, `make tm2-spacing`; release 1.2's grid counted on the run 17 floorplan (runs/hawfinch_17_tm2_spacing.rst) |
-| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: **fails**, four gates over 220 on Metal4: two at 337.7 inside `u_fold3` (at 1452.5, 930.9 um) and two at 262.6 inside the FIFO SRAM (at 1901.2, 1209.7 um); release 1.2 passed (215.9) | run 17 build, `make antenna` |
-| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` in the run 17 build |
-| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the run 17 netlists |
-| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the run 17 netlists |
-| Power intent | switchable domain with isolation | the 332 output clamps declared as the isolation strategy of PD_ACQ and found in the final netlist (324, the 8 of the unread `bist_fail[3:2]` removed), each alone on its partition output's net but for an antenna diode | `make upf-check-final` in the run 17 build |
-| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level, `make bench-bridge` and `make bench-hyp4` (NUM_HYP = 4); coverage top 98.51% lines and 97.37% branches, partition 99.57% and 97.14%; mutants at the default seed: top 29 of 30 and control 19 of 20, partition 27 of 30 and 15 of 20 | run 17 build: the top's sign-off on the bench of `13d0585`, the partition's likewise; `make bench-bridge` and `bench-hyp4` in `make ci` |
+| Clock `clk_core` | 140 MHz (7.142 ns) at slow, 3% setup uncertainty, 5% OCV | partition: setup +0.044 ns at slow, hold +0.101 ns at fast; top: setup +0.270 ns, hold +0.095 ns; flat across both levels in all four modes: setup +0.071 ns, hold +0.090 ns | release 1.3 build (partition equal to fold_part run 11 in its figures); `make flat-timing`, 8 runs |
+| `clk_ro`, `hclk` | 100 MHz and 50 MHz, asynchronous | met at the top; crossings bounded by `set_max_delay`, the FIFO's Gray read pointer by the clk_core period | release 1.3 build |
+| Port budgets and skew | skew at port registers at most 0.5 ns | met at both levels; partition port registers within -0.236 to +0.083 ns of the top's clk_core mean at slow | release 1.3 build (`make targets-clock`) |
+| Fold rate, dwell turnover, tracking latency | at least 500 per 1,000 cycles, at most 1,199 and 128 cycles | 500, 661, 39 | sign-off bench of the release 1.3 build at both levels (`make targets-bench`) |
+| Static IR drop | top 1.2% (14.4 mV), partition 0.4% | top, five taps a net: VSS 6.24 mV (0.52%), VDD 4.21 mV (0.35%), VDD_ACQ 2.54 mV (0.21%); partition VSS 0.544 mV (0.045%), VDD_ACQ 0.450 mV | release 1.3 build |
+| Power | | 113.27 mW at the top, each partition 20.48 mW (workload at typ) | release 1.3 build |
+| Outline | die area and 1.19 to 1.21 aspect (the specification's goals) | partition 1138.56 x 948.78 um (1,080,243 um2, 1.2000); top 2703.36 x 2252.88 um (6,090,346 um2, 1.19996) | sign-off goals, release 1.3 build |
+| Size | about 79,000 cells and 13 SRAMs at three hypotheses per partition, 2 to 4 accepted | two hypotheses per partition: partition 27,832 cells, top 22,819 cells, both from synthesis; 9 SRAMs (two in each partition and the event FIFO) | release 1.3 build (runs/signoff.csv; SRAMs as counted by `make four-state-turnover`) |
+| DRC and LVS | clean, no waiver | clean at both levels | release 1.3 build |
+| TopMetal2 beside wide lines | the kit's recommended rule TM2.bR (5 um beside a line over 5 um wide, over a run of more than 50 um), which sign-off's deck leaves out | no marker in the top's GDS (5,583 TopMetal2 polygons); the release 1.2 layout breaks it in 41 places | release 1.3 build, `make tm2-spacing`; release 1.2's grid counted on the run 17 floorplan (runs/hawfinch_17_tm2_spacing.rst) |
+| Antennas | sign-off's check, and the stricter deck (ratio 220) on the top's GDS | sign-off clean; stricter deck: no gate at or over the kit's 200 on any layer (run 17: four gates at 262.6 and 337.7 on Metal4) | release 1.3 build, `make antenna` |
+| Scan | 20 chains at the top's pins, 0011 flush, capture with the partitions off | pass, 20 chains, and its twin | `make scan-check` in the release 1.3 build |
+| Power cycle | no unknown in a top flop or output, dwells match the model | pass in all four sequences (tracking with VDD_ACQ off, power-good lost mid-dwell and mid-turnover, time-out) with their twins | `make four-state-*` on the release 1.3 netlists |
+| Memory BIST | passes on every SRAM, interlocks as specified | pass on all nine SRAMs, a stuck SRAM reported as itself | `make bist-netlist` on the release 1.3 netlists |
+| Power intent | switchable domain with isolation | the 332 output clamps declared as the isolation strategy of PD_ACQ and found in the final netlist (324, the 8 of the unread `bist_fail[3:2]` removed), each alone on its partition output's net but for an antenna diode | `make upf-check-final` in the release 1.3 build |
+| Function | bench, coverage, mutants, gate simulation | 12 bench runs at each level, `make bench-bridge` and `make bench-hyp4` (NUM_HYP = 4); coverage top 98.51% lines and 97.37% branches, partition 99.57% and 97.14%; mutants at the default seed: top 29 of 30 and control 19 of 20, partition 27 of 30 and 15 of 20 | release 1.3 build: each level's sign-off on the bench of `13d0585`; `make bench-bridge` and `bench-hyp4` in `make ci` |
 
 ## Status
 
 Closed:
 
+- The stricter antenna deck passes on the top (release 1.3, top run 18).
+  Run 17 failed it at two nets: `scan_in[1]` of `u_fold3` and `A_ADDR[6]`
+  of the FIFO SRAM each reached their pin by long Metal4 that joined no
+  diode or driver below Metal5. OpenROAD's antenna check judges layers as
+  the deck does, but it saw no gate at these pins: the partition's abstract
+  has no gate areas, and the SRAM's LEF gives them for Metal3 alone. Since
+  `8b277c5` the top flow (flow/hawfinch/antenna.tcl) gives every input pin
+  of both blocks a gate area for every layer before global routing, scaled
+  down for the block's own wiring, and the flow's repair then protects
+  these nets; `check_antennas` with those areas flags both of run 17's nets
+  (runs/hawfinch_18_block_pin_antennas.rst). The top's sign-off and every
+  own check pass on the new layout, and the release bars pass at both
+  levels (runs/release_1_3.rst).
 - TopMetal2 straps of the top's grid keep 5 um apart wherever the kit's
   recommended rule TM2.bR asks it (`13d0585`): between the band trunks, the
   strips beside the keep-out and the channel trunks, and beside the north
@@ -78,7 +84,8 @@ Closed:
   `make signoff`, because sign-off's deck leaves recommended rules out and
   the kit's own form of this one flags nothing in this KLayout; its twin
   `tm2-spacing-fails` (in `make ci`) must find exactly the one pair 4 um
-  apart in tests/cases/tm2_wide_spacing.py. Run 17's GDS has no marker.
+  apart in tests/cases/tm2_wide_spacing.py. The GDS of run 17 and of
+  release 1.3 has no marker.
 - A power error's interrupt event taken by a core reset (`13d0585`):
   `timeout_write` ends with `core_rst_n` asserted half a cycle after a
   time-out's edge, and IRQ and STATUS must read clear after the release.
@@ -164,15 +171,6 @@ Closed:
 
 Open:
 
-- The stricter antenna deck fails on run 17's GDS: four gates over the
-  ratio of 220 on Metal4, two at 337.7 behind an input of `u_fold3` (at
-  1452.5, 930.9 um) and two at 262.6 behind an input pin of the FIFO SRAM
-  (at 1901.2, 1209.7 um). Sign-off's antenna check passes, since the
-  partition's abstract has no antenna values and the SRAM's are the kit's.
-  The same kind of gate broke the deck in run 14. Whether the third repair
-  round's routing made these was not found out: no GDS of the two-round
-  database was kept. So `make signoff` fails on this build, and no release
-  is cut from it; release 1.2 passes the deck but breaks TM2.bR.
 - Survivors of the default draw: one in each draw at the top and eight at
   the partition (runs/mutant_seeds.rst, Default draw after the carry dwell).
   From reading, the two at the top and two at the partition change no
@@ -186,10 +184,10 @@ Open:
   pins, write-through reads, or one cycle of BIST timing, which the
   interface document does not specify.
 - After detailed routing and before repair, the default top flow starts
-  0.854 ns short in run 17 (0.77 ns in run 16 and release 1.2, 0.82 ns in
-  run 15, 0.59 ns in release 1.1),
-  beyond the 0.2 ns that the closure plan aims for, and two repair rounds
-  close it (three in run 17). The cause is
+  0.903 ns short in release 1.3 (0.854 ns in run 17, 0.77 ns in run 16 and
+  release 1.2, 0.59 ns in release 1.1), beyond the 0.2 ns that the closure
+  plan aims for, and two repair rounds close it (three in run 17; the third
+  round found nothing to repair in release 1.3). The cause is
   the platform's wire table, which gives Metal5 less than half of its
   extracted capacitance (run 13, `make hawfinch-layer-rc-fit`). With the
   option `TOP_LAYER_RC = fit` (each corner's capacitance fitted, setup
@@ -198,15 +196,25 @@ Open:
   hold +0.078 ns). Its GDS fails the stricter antenna deck at six gates
   (Metal4 ratios 237 to 253 against 220): the hold delay cell on
   `scan_in[1]` inside partitions 1 and 3, and an address input inside the
-  FIFO SRAM. Until those nets have diodes that the deck counts, the option
-  is not the default.
+  FIFO SRAM, the kind of net that the block pins' gate areas now guard.
+  The option has not been run since, so it is not the default.
 - Partition views are optimistic at the partition's inputs by up to 0.170 ns
-  at setup on functional inputs, 0.372 ns on `rst_n` and 0.346 ns on
+  at setup on functional inputs, 0.383 ns on `rst_n` and 0.343 ns on
   `scan_in`, because derates do not reach inside a Liberty view (`make
-  boundary-compare` on the run 17 build); the flat slacks are positive
-  (+1.214 ns at the worst input).
+  boundary-compare` on the release 1.3 build); the flat slacks are positive
+  (+1.224 ns at the worst input).
 - The four-state runs model power-off as unknown state and outputs, with no
   supply simulation.
+- The repair rounds after routing (flow/hawfinch/eco.tcl) repair antennas
+  once after their routing and route again without a second check. In
+  release 1.3 the first round found 8 violations and added 10 diodes; the
+  second round's check found none, and `check_antennas` on the final
+  database, in a session outside the tree, found none either.
+- The partition inputs' gate area of 0.03 um2 was chosen from the
+  partition's final database as it now stands; the flow does not derive it
+  from the partition. A partition whose inputs reach their gates through
+  more wire needs a smaller figure, and only the stricter deck on the top's
+  GDS would show it.
 
 ## Using the repository
 
